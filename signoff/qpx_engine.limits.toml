@@ -92,3 +92,10 @@ min = 100
 [[goal]]
 figure = "bench_latency_cycles"
 max = 8
+
+# Outline: the die that 53% starting utilization gives for the netlist at the
+# write-back depth that the synthesized count sets (about 40,000 um2 at 8 or 9
+# entries), with room for about one more entry.
+[[goal]]
+figure = "die_area_um2"
+max = 41500
