@@ -118,10 +118,9 @@ model checks of ``make model`` (see *Model checking*).
      - The size estimate was low, and a first synthesis well under 47,000
        cells would leave no permitted knob.
      - moderate
-     - Per-unit estimate in the specification; ``WB_DEPTH`` set from the
-       first count. No depth reaches 47,000 placed cells, so depth 4 (the
-       nearest) is delivered and the planned size is corrected to about
-       52,500 (specification, Size).
+     - Per-unit estimate in the specification. The planned size is a count
+       of synthesized cells, and ``WB_DEPTH`` is set to 9, whose synthesized
+       count is nearest 47,000 (specification, Size).
      - cell counts at the first synthesis and placement (runs/)
    * - R15
      - A clock pin under a macro gives 84 um of net that no buffer can break.

@@ -182,7 +182,7 @@ A slice admits at most one descriptor or command per cycle, shared by its two
 input links and the register port. With the outputs ready, a slice accepts a
 descriptor at every edge as long as consecutive admitted descriptors alternate
 banks. Same-bank traffic on distinct pairs runs at full rate for at least
-``WB_DEPTH`` + 3 descriptors (7 at the delivered ``WB_DEPTH`` of 4, counting
+``WB_DEPTH`` + 3 descriptors (12 at the delivered ``WB_DEPTH`` of 9, counting
 from an idle slice and including the two that wait in the input buffer) and then at a lower rate, about one descriptor every two
 cycles.
 

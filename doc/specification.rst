@@ -150,7 +150,7 @@ Rules of the buffer:
   full-rate traffic (second review, case 3).
 
 ``WB_DEPTH`` is the number of entries per slice, 4 to 12. It was planned at
-8 and is delivered at 4 (see Size). A same-bank burst runs at full rate until
+8 and is delivered at 9 (see Size). A same-bank burst runs at full rate until
 the entries are used, that is for ``WB_DEPTH`` + 3 descriptors counted at the
 link, and then at about one descriptor every two cycles, the rate at which
 entries drain. Alternating-bank traffic does not depend on the depth.
@@ -252,6 +252,17 @@ toggling at idle:
   register group, buffer entry, queue entry and the staging and read-back
   registers.
 
+The slice gate closes in the first cycle in which none of its enable terms
+holds. With every output of the slice ready, it must close no later than 24
+``clk_core`` cycles after the slice's last activity, which is the later of
+the last descriptor accepted on either of its inputs and the end of its last
+register command (``busy`` low). It then stays closed until a descriptor is
+offered on one of its inputs or a command for the slice is issued. The bound
+covers the arbiter's three-cycle history, the six pipeline stages and the
+drain of a full write-back buffer. The memories are clocked behind the slice
+gate, so their clock pins see no edge while it is closed, and the testbench
+checks the bound there.
+
 Only the synchronizers and the small wake and handshake logic stay ungated.
 The synchronized reset is part of every gate enable that serves registers
 with a reset, so those registers are reset whatever their enable (review
@@ -339,9 +350,16 @@ M4, those buses can use M5 to M7.
 The outline is derived from the synthesized cell area for a starting
 utilization of 53% (standard cells and macros over the core area, flops
 counted at their scan twin's area), with an aspect ratio between 1.0 and 1.4.
-The macros take 8 x 16.72 um x 84 um = 11,236 um2. At ``WB_DEPTH`` 4 the die
-is 177.3 um x 206.3 um (aspect 1.16) and the core 175.2 um x 204.1 um. The
-routed block reaches 60% utilization.
+The macros take 8 x 16.72 um x 84 um = 11,236 um2. At ``WB_DEPTH`` 9 the die
+is 185.7 um x 217.1 um (40,300 um2, aspect 1.17) and the core 183.5 um x
+214.9 um, under the specification's outline of 41,500 um2 (run r09).
+
+The placer keeps each slice's input buffers and output queues in a fenced
+strip along the edge that holds their pins, the IB pair on the west and the
+Ethernet pair on the east, in the slice's half. Each strip is as wide as its
+cells need at 55% density (about 14 um). Left free, the placer pulled slice
+0's Ethernet units and slice 1's IB queue across the die towards the slice
+pipeline, and their port paths crossed it (run r08).
 
 Power
 -----
@@ -389,7 +407,7 @@ about 550 ps.
 Size
 ----
 
-.. list-table:: Estimate per slice at ``WB_DEPTH`` 8
+.. list-table:: Estimate per slice at ``WB_DEPTH`` 9
    :header-rows: 1
 
    * - Unit
@@ -402,8 +420,8 @@ Size
      - about 1,400
      - descriptor and control in RD to FMT, pairs in MOD and WB
    * - Write-back buffer
-     - 2,128
-     - 8 entries x (256 + 9 + 1)
+     - 2,394
+     - 9 entries x (256 + 9 + 1)
    * - Output queues
      - 2,592
      - 2 queues x 8 entries x 162
@@ -411,31 +429,37 @@ Size
      - about 60
      -
 
-Two slices come to about 13,600 flops, and the register port and its
+Two slices come to about 14,200 flops, and the register port and its
 crossing add about 1,100 (staging, the core's command and read-back
 registers and the register side's read-back copy).
 
-The first placement at depth 8 gave 59,187 placed cells (taps excluded)
-from 44,398 synthesized ones. Placement adds about 12,700 buffers and
-inverters for the 150 ps slew limit at SS, the fan-out of the 256-bit
-multiplexer selects and the scan enable tree, and about 2,300 port buffers
-and scan tie cells. One entry costs about 1,660 placed cells for both
-slices, so no depth from 4 to 12 reaches 47,000. We deliver depth 4, the
-nearest, and the planned size is corrected to about 52,500 placed cells.
-Nothing was padded or cut to reach a size.
+The planned size of about 47,000 is a count of synthesized standard cells.
+Placement buffers, tree cells, repair and hold cells come on top, and they
+grow with the slew limit and the closure. ``WB_DEPTH`` is set to 9, the
+depth whose synthesized count is nearest 47,000 (run r07, synthesis only,
+with the RTL of the depth change). One entry costs about 1,700 synthesized
+cells for both slices. Nothing was padded or cut to reach a size.
 
-.. list-table:: First synthesis and placement
+.. list-table:: Synthesized cells by depth (run r07)
    :header-rows: 1
 
    * - ``WB_DEPTH``
      - Synthesized cells
      - Flops
-     - Placed cells
-   * - 8
-     - 44,398
-     - 15,175
-     - 59,187
    * - 4
-     - 37,694
-     - 13,047
-     - 52,544
+     - 39,096
+     - 13,097
+   * - 8
+     - 45,913
+     - 15,225
+   * - 9
+     - 47,660
+     - 15,757
+   * - 10
+     - 49,000
+     - 16,289
+
+At depth 9 the placed block has 65,434 cells, taps excluded (run r09). The
+difference is about 11,000 buffers and inverters from the placement repair
+(slew, the fan-out of the wide selects and the scan enable tree), some 1,400
+port buffers and the scan tie cells.

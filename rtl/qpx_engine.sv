@@ -2,7 +2,7 @@
 module qpx_engine
   import qpx_pkg::*;
 #(
-  parameter int WB_DEPTH = 4
+  parameter int WB_DEPTH = 9
 ) (
   input  logic clk_core,
   input  logic clk_reg,
