@@ -35,6 +35,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.65
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/link_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
