@@ -80,9 +80,33 @@ stage.
      - 0
      - 10,055
      - r06_final.rst
-
-The r04 flow at placement, before the clock tree and its timing repair, had
-55,182 cells and WNS -156.2 ps at SS with ideal clocks (TNS -3,663 ps), on
-the write-back buffer lookup into the MOD registers. The repair after the
-tree brought it to +12.8 ps with 60,467 cells, and global routing to
-+44.6 ps.
+   * - r07
+     - 25bfa47, depths 4 to 10
+     - synthesis only
+     - not reported
+     - not reported
+     - not reported
+     - not routed
+     - not routed
+     - 19,520 at depth 9
+     - r07_depth_sweep.rst
+   * - r08
+     - db33322
+     - detailed placement, ideal clocks
+     - -134.1
+     - -1,897.7
+     - +13.9 (FF)
+     - not routed
+     - not routed
+     - 22,530 with macros, before detailed placement
+     - r08_link_regions.rst
+   * - r09
+     - 72fb969
+     - detailed placement, ideal clocks
+     - +3.9
+     - 0
+     - +13.7 (FF)
+     - not routed
+     - not routed
+     - 22,492 with macros
+     - r08_link_regions.rst

@@ -47,7 +47,8 @@ proc macro_slot {name} {
 }
 
 # Follow a net back through buffers (BUF, and the HB delay buffers of hold
-# repair) and inverters to the port that drives it. The result is the
+# repair) and inverters (INV, and the CKINVDC cells that repair also uses)
+# to the port that drives it. The result is the
 # port's name, with a "~" in front for odd inversion.
 proc driving_port {net} {
   set inverted 0
@@ -60,9 +61,9 @@ proc driving_port {net} {
     set next "NULL"
     foreach iterm [$net getITerms] {
       set master [[[$iterm getInst] getMaster] getName]
-      if {[$iterm isOutputSignal] && [regexp {^(BUF|INV|HB)} $master -> kind]} {
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|INV|CKINVDC|HB)} $master -> kind]} {
         set next [[[$iterm getInst] findITerm A] getNet]
-        set inverted [expr {$inverted ^ ($kind eq "INV")}]
+        set inverted [expr {$inverted ^ ($kind in {INV CKINVDC})}]
       }
     }
     set net $next
@@ -274,6 +275,36 @@ proc check_floorplan {floorplan_def placed_def config} {
   set good [expr {[dict exists $sides good] ? [llength [dict get $sides good]] : 0}]
   check pin_sides [expr {[llength $bad] == 0 && $good > 0}] \
     "$good signal pins on their planned edge, half and layer[expr {[llength $bad] ? ", wrong: [lrange $bad 0 4]" : ""}]"
+
+  # Link units beside their pins
+  # Each slice's IB buffer and queue lie west of the memory columns and its
+  # Ethernet ones east of them, in the slice's half.
+  set macro_lx [$core xMax]
+  set macro_ux [$core xMin]
+  foreach inst $macros {
+    set macro_lx [expr {min($macro_lx, [[$inst getBBox] xMin])}]
+    set macro_ux [expr {max($macro_ux, [[$inst getBBox] xMax])}]
+  }
+  set units [dict create u_ib_rx_buffer west u_ib_tx_queue west u_eth_rx_buffer east u_eth_tx_queue east]
+  set counted [dict create]
+  set astray {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_slice(\d)\.(u_(?:ib|eth)_(?:rx_buffer|tx_queue))\.} [$inst getName] -> slice unit]} {
+      continue
+    }
+    dict incr counted $slice,$unit
+    set box [$inst getBBox]
+    set west [expr {[$box xMax] <= $macro_lx}]
+    set east [expr {[$box xMin] >= $macro_ux}]
+    set north [expr {[$box yMin] >= $middle_y}]
+    set side_ok [expr {[dict get $units $unit] eq "west" ? $west : $east}]
+    set half_ok [expr {$slice == 0 ? $north : !$north}]
+    if {!$side_ok || !$half_ok} {
+      lappend astray [$inst getName]
+    }
+  }
+  check link_units [expr {[dict size $counted] == 8 && [llength $astray] == 0}] \
+    "[dict size $counted] of 8 link units found, [llength $astray] cells off their edge or half[expr {[llength $astray] ? ": [lrange $astray 0 4]" : ""}]"
 
   # Supply layers
   set supply_layers {}
