@@ -81,10 +81,15 @@ proc near_pin {boxes xl yl xh yh limit} {
 }
 
 # Length on each layer of a net's routed wires, or of its guides before
-# routing. Pieces below the range away from every pin are counted as stray.
+# routing. A piece below the range within the access bound of a pin of its
+# own net is let through and counted apart. Any other piece off the range is
+# stray.
 proc net_layers {net} {
   global guided access dbu bottom top
   set lengths [dict create]
+  set access_lengths [dict create]
+  set access_pieces 0
+  set longest 0.0
   set stray 0.0
   set boxes [pin_boxes $net]
   set pieces {}
@@ -116,20 +121,35 @@ proc net_layers {net} {
   foreach piece $pieces {
     lassign $piece layer xl yl xh yh long
     set level [$layer getRoutingLevel]
-    set lengths [add_length $lengths $level [expr {double($long) / $dbu}]]
-    set outside [expr {$level < $bottom || $level > $top}]
-    if {$outside && ($level > $top || ![near_pin $boxes $xl $yl $xh $yh $access])} {
-      set stray [expr {$stray + double($long) / $dbu}]
+    set length [expr {double($long) / $dbu}]
+    set lengths [add_length $lengths $level $length]
+    if {$level >= $bottom && $level <= $top} {
+      continue
+    }
+    if {$level < $bottom && [near_pin $boxes $xl $yl $xh $yh $access]} {
+      set access_lengths [add_length $access_lengths $level $length]
+      incr access_pieces
+      set longest [expr {max($longest, $length)}]
+    } else {
+      set stray [expr {$stray + $length}]
     }
   }
-  return [list $lengths $stray]
+  return [list $lengths $stray $access_lengths $access_pieces $longest]
 }
 
-proc layer_summary {lengths} {
+proc total {lengths} {
+  set sum 0.0
+  foreach length [dict values $lengths] {
+    set sum [expr {$sum + $length}]
+  }
+  return $sum
+}
+
+proc layer_summary {lengths {digits 1}} {
   global tech
   set words {}
   foreach level [lsort -integer [dict keys $lengths]] {
-    lappend words [format "%s %.1f" [[$tech findRoutingLayer $level] getName] [dict get $lengths $level]]
+    lappend words [format "%s %.${digits}f" [[$tech findRoutingLayer $level] getName] [dict get $lengths $level]]
   }
   return [join $words ", "]
 }
@@ -181,11 +201,18 @@ if {[llength $trunks] == 0} {
 
 # Trunk nets
 puts "Clock nets from the root to the last buffer level, lengths in um ($bottom_name to $top_name wanted)"
-puts [format "%-6s %-10s %5s %6s %6s %8s  %s" verdict clock depth stages sinks stray layers]
+puts "access: wire below $bottom_name within $env(REPORT_ACCESS_UM) um of a pin of its net, let through"
+puts "stray: any other wire off $bottom_name to $top_name"
+puts [format "%-6s %-10s %5s %6s %6s %8s %8s  %s" verdict clock depth stages sinks access stray layers]
 set failed 0
+set stray_nets 0
+set access_rows {}
+set access_all [dict create]
+set access_count 0
+set access_longest 0.0
 foreach trunk [lsort -index 2 -integer $trunks] {
   lassign $trunk net root depth stages sinks
-  lassign [net_layers $net] lengths stray
+  lassign [net_layers $net] lengths stray access_lengths access_pieces longest
   set verdict PASS
   if {[dict size $lengths] == 0} {
     set verdict FAIL
@@ -194,13 +221,34 @@ foreach trunk [lsort -index 2 -integer $trunks] {
     set summary [layer_summary $lengths]
     if {$stray > 0.0} {
       set verdict FAIL
+      incr stray_nets
     }
   }
   if {$verdict ne "PASS"} {
     incr failed
   }
-  puts [format "%-6s %-10s %5d %6d %6d %8.2f  %s  %s" $verdict $root $depth $stages $sinks $stray [$net getName] $summary]
+  if {$access_pieces > 0} {
+    lappend access_rows [list [$net getName] $access_pieces $access_lengths]
+    dict for {level length} $access_lengths {
+      set access_all [add_length $access_all $level $length]
+    }
+    incr access_count $access_pieces
+    set access_longest [expr {max($access_longest, $longest)}]
+  }
+  puts [format "%-6s %-10s %5d %6d %6d %8.2f %8.2f  %s  %s" $verdict $root $depth $stages $sinks \
+    [total $access_lengths] $stray [$net getName] $summary]
 }
+
+# Pin access let through
+puts ""
+puts "Pin-access pieces below $bottom_name, within $env(REPORT_ACCESS_UM) um of a pin of their own net"
+puts [format "%-44s %6s %8s  %s" net pieces um layers]
+foreach row $access_rows {
+  lassign $row name pieces access_lengths
+  puts [format "%-44s %6d %8.3f  %s" $name $pieces [total $access_lengths] [layer_summary $access_lengths 3]]
+}
+puts [format "%-44s %6d %8.3f  %s" "all [llength $access_rows] nets" $access_count [total $access_all] \
+  [layer_summary $access_all 3]]
 
 # Leaf nets, for the record
 set leaf_lengths [dict create]
@@ -214,8 +262,12 @@ puts ""
 puts "Leaf nets: [llength $leaves], lengths in um: [layer_summary $leaf_lengths]"
 
 set source [expr {$guided ? "route guides" : "routed wires"}]
+set access_summary [format "%.2f um of pin access in %d pieces on %d nets, longest piece %.3f um" \
+  [total $access_all] $access_count [llength $access_rows] $access_longest]
 if {$failed > 0} {
-  puts "FAIL clock_layers: $failed of [llength $trunks] trunk nets leave $bottom_name to $top_name ($source)"
+  puts "FAIL clock_layers: $failed of [llength $trunks] trunk nets leave $bottom_name to $top_name ($source),\
+ $stray_nets with stray wire, $access_summary"
   exit 1
 }
-puts "PASS clock_layers: [llength $trunks] trunk nets on $bottom_name to $top_name ($source), [llength $leaves] leaf nets"
+puts "PASS clock_layers: [llength $trunks] trunk nets on $bottom_name to $top_name ($source), [llength $leaves] leaf nets,\
+ $access_summary"

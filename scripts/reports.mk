@@ -75,7 +75,8 @@ $(REPORT_DIR)/utilization.pass: $(REPORT_FLOORPLAN_DEF) scripts/report_utilizati
 # Clock layers
 # Set REPORT_GUIDES to the router's guide file to judge a layout before its
 # detailed route. A piece of clock wire below the grade's layers may stand
-# within 1 um of a pin of its net, where the via stack reaches the cell.
+# within 1 um of a pin of its net, where the via stack reaches the cell, and
+# the report lists every such piece by net with its length.
 CLOCK_PORTS := clk_core clk_reg
 CLOCK_ACCESS_UM := 1.0
 REPORT_GUIDES ?=
@@ -102,12 +103,12 @@ $(REPORT_DIR)/eol_%_fast.pass: EOL_LIBS = $(FAST_LIB_FILES)
 $(REPORT_DIR)/eol_%_fast.pass: EOL_SPEF = $(REPORT_SPEF_FAST)
 
 $(REPORT_DIR)/eol_%.pass: $(REPORT_NETLIST) $(REPORT_SPEF_SLOW) $(REPORT_SPEF_FAST) $(FUNC_SDC) $(SHIFT_SDC) \
-  $(GRADE_TCL) scripts/report_eol_timing.tcl
+  $(GRADE_TCL) scripts/grade.py scripts/report_eol_timing.tcl
 	@mkdir -p $(@D)
 	@rm -f $@
 	env EOL_MODE=$(word 1,$(subst _, ,$*)) EOL_CORNER=$(word 2,$(subst _, ,$*)) EOL_LIBS="$(EOL_LIBS)" \
 	  EOL_NETLIST=$(REPORT_NETLIST) EOL_SPEF=$(EOL_SPEF) EOL_SDC=constraints/$(DESIGN).$(word 1,$(subst _, ,$*)).sdc \
-	  EOL_GRADE=$(GRADE_TCL) EOL_WORK=$(REPORT_DIR) \
+	  EOL_GRADE=$(GRADE_TCL) EOL_GRADE_SCRIPT=scripts/grade.py EOL_WORK=$(REPORT_DIR) \
 	  $(call layout_script,scripts/report_eol_timing.tcl,$(REPORT_DIR)/eol_$*.rpt)
 	@$(call report_verdict,$(REPORT_DIR)/eol_$*.rpt)
 	touch $@
@@ -184,10 +185,18 @@ $(REPORT_DIR)/scan_shift.pass: $(SCAN_DIR)/shift.log
 
 # Hand-off views
 # Each timing view is written in a session with its corner alone, from
-# constraints without the port driver, which would otherwise be counted into
-# every arc of the view. The constraints handed off are the timer's own
-# rendering of both modes at the slow corner.
-handoff: $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef _ss.lib _ff.lib .v _ss.spef _ff.spef .func.sdc .shift.sdc)
+# constraints without port drivers. A driver's delay would be counted into
+# the view's arcs, into every clock arc on the clock ports, and the chip's
+# own cells drive the pins again. The constraints handed off are the timer's
+# own rendering of both modes at the slow corner.
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef _ss.lib _ff.lib .v _ss.spef _ff.spef .func.sdc .shift.sdc)
+HANDOFF_CHECK_DIR := $(HANDOFF_DIR)/checks
+HANDOFF_CHECKS := $(addprefix $(HANDOFF_CHECK_DIR)/,gds.pass lef.pass liberty_ss.pass liberty_ff.pass netlist.pass \
+  spef_ss.pass spef_ff.pass sdc_func.pass sdc_shift.pass)
+SIGNAL_TOP_LAYER := M7
+SUPPLY_PIN_LAYER := M9
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
 
 $(HANDOFF_DIR)/$(DESIGN).gds: $(REPORT_GDS)
 	@mkdir -p $(@D)
@@ -208,14 +217,16 @@ $(HANDOFF_DIR)/$(DESIGN)_ff.spef: $(REPORT_SPEF_FAST)
 $(HANDOFF_DIR)/$(DESIGN).lef: $(REPORT_DEF) scripts/write_abstract.tcl
 	@mkdir -p $(@D)/work
 	rm -f $@
-	VIEW_LEFS="$(REPORT_LEFS)" VIEW_DEF=$(REPORT_DEF) VIEW_LEF=$@ \
+	VIEW_LEFS="$(REPORT_LEFS)" VIEW_DEF=$(REPORT_DEF) VIEW_LEF=$@ VIEW_SIGNAL_TOP=$(SIGNAL_TOP_LAYER) \
 	  $(call layout_script,scripts/write_abstract.tcl,$(@D)/work/abstract.log)
-	@$(call report_verdict,$(@D)/work/abstract.log)
+	@test -s $@
 
+# Every set_driving_cell line goes, wherever it stands in the file, and the
+# writing session checks that the timer holds no driver.
 $(HANDOFF_DIR)/work/%.no_driver.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@.tmp
-	@test $$(grep -c '^set_driving_cell' $<) -gt 0 || { echo "$< sets no driving cell"; exit 1; }
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@.tmp
+	@test $$(grep -c '^[[:space:]]*set_driving_cell' $<) -gt 0 || { echo "$< sets no driving cell"; exit 1; }
 	mv $@.tmp $@
 
 $(HANDOFF_DIR)/$(DESIGN)_ss.lib: VIEW_LIBS = $(SLOW_LIB_FILES)
@@ -228,6 +239,7 @@ $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(REPORT_NETLIST) $(REPORT_SPEF_SLOW) $(REPORT_S
 	rm -f $@
 	VIEW_LIBS="$(VIEW_LIBS)" VIEW_NETLIST=$(REPORT_NETLIST) VIEW_SPEF=$(VIEW_SPEF) \
 	  VIEW_SDC=$(HANDOFF_DIR)/work/$(DESIGN).func.no_driver.sdc VIEW_LIBRARY=$(DESIGN)_$* VIEW_LIBERTY=$@ \
+	  VIEW_WORK=$(HANDOFF_DIR)/work \
 	  $(call layout_script,scripts/write_timing_view.tcl,$(HANDOFF_DIR)/work/liberty_$*.log)
 	@$(call report_verdict,$(HANDOFF_DIR)/work/liberty_$*.log)
 
@@ -239,6 +251,84 @@ $(HANDOFF_DIR)/$(DESIGN).%.sdc: $(REPORT_NETLIST) $(REPORT_SPEF_SLOW) constraint
 	  VIEW_SDC=constraints/$(DESIGN).$*.sdc VIEW_WRITTEN_SDC=$@ \
 	  $(call layout_script,scripts/write_timing_view.tcl,$(HANDOFF_DIR)/work/sdc_$*.log)
 	@$(call report_verdict,$(HANDOFF_DIR)/work/sdc_$*.log)
+
+# Checks of the views against the layout
+# Each runs after its view is written, in a session of its own, and a failed
+# check leaves the view in place.
+$(HANDOFF_CHECK_DIR)/gds.pass: $(HANDOFF_DIR)/$(DESIGN).gds $(REPORT_DEF) scripts/check_gds.py
+	@mkdir -p $(@D)
+	@rm -f $@
+	python3 scripts/check_gds.py --gds $< --def $(REPORT_DEF) --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --top $(DESIGN) > $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
+	@$(call report_verdict,$(@D)/gds.log)
+	touch $@
+
+$(HANDOFF_CHECK_DIR)/lef.pass: $(HANDOFF_DIR)/$(DESIGN).lef $(REPORT_DEF) scripts/check_abstract.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	CHECK_LEFS="$(REPORT_LEFS)" CHECK_DEF=$(REPORT_DEF) CHECK_ABSTRACT=$< CHECK_SIGNAL_TOP=$(SIGNAL_TOP_LAYER) \
+	  CHECK_SUPPLY_LAYER=$(SUPPLY_PIN_LAYER) \
+	  $(call open_script,scripts/check_abstract.tcl,$(@D)/lef.log)
+	@$(call report_verdict,$(@D)/lef.log)
+	touch $@
+
+# Port slack of a wrapper around each timing view against flat timing of the
+# routed netlist, both under the functional constraints with their drivers
+# and loads, at the view's corner. The tolerance covers the interpolation in
+# the view's tables.
+VIEW_TOLERANCE_PS := 10
+
+$(HANDOFF_CHECK_DIR)/liberty_ss.pass: CHECK_LIBS = $(SLOW_LIB_FILES)
+$(HANDOFF_CHECK_DIR)/liberty_ss.pass: CHECK_SPEF = $(REPORT_SPEF_SLOW)
+$(HANDOFF_CHECK_DIR)/liberty_ff.pass: CHECK_LIBS = $(FAST_LIB_FILES)
+$(HANDOFF_CHECK_DIR)/liberty_ff.pass: CHECK_SPEF = $(REPORT_SPEF_FAST)
+
+$(HANDOFF_CHECK_DIR)/liberty_%.pass: $(HANDOFF_DIR)/$(DESIGN)_%.lib $(REPORT_NETLIST) $(REPORT_SPEF_SLOW) \
+  $(REPORT_SPEF_FAST) $(FUNC_SDC) $(GRADE_TCL) scripts/check_timing_view.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	env CHECK_STEP=flat CHECK_LIBS="$(CHECK_LIBS)" CHECK_NETLIST=$(REPORT_NETLIST) CHECK_SPEF=$(CHECK_SPEF) \
+	  CHECK_SDC=$(FUNC_SDC) CHECK_PORTS=$(@D)/liberty_$*.flat.txt \
+	  $(call layout_script,scripts/check_timing_view.tcl,$(@D)/liberty_$*.flat.log)
+	env CHECK_STEP=view CHECK_LIBS="$(CHECK_LIBS)" CHECK_NETLIST=$(REPORT_NETLIST) CHECK_VIEW=$< \
+	  CHECK_SDC=$(FUNC_SDC) CHECK_PORTS=$(@D)/liberty_$*.flat.txt CHECK_WORK=$(@D) \
+	  CHECK_TOLERANCE_PS=$(VIEW_TOLERANCE_PS) \
+	  $(call layout_script,scripts/check_timing_view.tcl,$(@D)/liberty_$*.log)
+	@$(call report_verdict,$(@D)/liberty_$*.log)
+	touch $@
+
+$(HANDOFF_CHECK_DIR)/netlist.pass: $(HANDOFF_DIR)/$(DESIGN).v $(REPORT_DEF) $(FUNC_SDC) $(GRADE_TCL) \
+  scripts/check_netlist_view.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	env CHECK_STEP=layout CHECK_LEFS="$(REPORT_LEFS)" CHECK_DEF=$(REPORT_DEF) CHECK_LAYOUT=$(@D)/layout_cells.txt \
+	  $(call layout_script,scripts/check_netlist_view.tcl,$(@D)/netlist.layout.log)
+	env CHECK_STEP=netlist CHECK_LIBS="$(SLOW_LIB_FILES)" CHECK_NETLIST=$< CHECK_DEF=$(REPORT_DEF) \
+	  CHECK_LAYOUT=$(@D)/layout_cells.txt CHECK_SDC=$(FUNC_SDC) CHECK_CLOCKS="$(CLOCK_PORTS)" \
+	  $(call layout_script,scripts/check_netlist_view.tcl,$(@D)/netlist.log)
+	@$(call report_verdict,$(@D)/netlist.log)
+	touch $@
+
+$(HANDOFF_CHECK_DIR)/spef_ss.pass: CHECK_LIBS = $(SLOW_LIB_FILES)
+$(HANDOFF_CHECK_DIR)/spef_ff.pass: CHECK_LIBS = $(FAST_LIB_FILES)
+
+$(HANDOFF_CHECK_DIR)/spef_%.pass: $(HANDOFF_DIR)/$(DESIGN)_%.spef $(HANDOFF_DIR)/$(DESIGN).v scripts/check_netlist_view.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	env CHECK_STEP=parasitics CHECK_LIBS="$(CHECK_LIBS)" CHECK_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v CHECK_SPEF=$< \
+	  $(call layout_script,scripts/check_netlist_view.tcl,$(@D)/spef_$*.log)
+	@$(call report_verdict,$(@D)/spef_$*.log)
+	touch $@
+
+$(HANDOFF_CHECK_DIR)/sdc_%.pass: $(HANDOFF_DIR)/$(DESIGN).%.sdc $(HANDOFF_DIR)/$(DESIGN).v constraints/$(DESIGN).%.sdc \
+  scripts/check_sdc_view.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	env CHECK_LIBS="$(SLOW_LIB_FILES)" CHECK_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v CHECK_SDC=$< \
+	  CHECK_SOURCE_SDC=constraints/$(DESIGN).$*.sdc CHECK_WORK=$(@D) \
+	  $(call layout_script,scripts/check_sdc_view.tcl,$(@D)/sdc_$*.log)
+	@$(call report_verdict,$(@D)/sdc_$*.log)
+	touch $@
 
 # Sign-off
 # Every level is rebuilt as its inputs require, from synthesis to the GDS

@@ -20,6 +20,17 @@ if {[info exists env(VIEW_WRITTEN_SDC)]} {
     {^set_max_delay }
   }
 } else {
+  # A driver held on a port would be counted into the view's arcs, and the
+  # chip's own cell drives each pin again, so the timer must hold none.
+  set held [file join $env(VIEW_WORK) [file rootname [file tail $env(VIEW_LIBERTY)]].held.sdc]
+  write_sdc $held
+  set handle [open $held]
+  set drivers [regexp -all -line {^set_driving_cell } [read $handle]]
+  close $handle
+  if {$drivers > 0} {
+    puts "FAIL view $env(VIEW_LIBERTY): the timer holds $drivers set_driving_cell lines ($held)"
+    exit 1
+  }
   write_timing_model -library_name $env(VIEW_LIBRARY) -cell_name qpx_engine $env(VIEW_LIBERTY)
   set output $env(VIEW_LIBERTY)
   set wanted [list "^library \\($env(VIEW_LIBRARY)\\)" {cell\s*\("?qpx_engine"?\)} {pin\s*\("?clk_core"?\)} \
