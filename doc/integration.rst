@@ -1,80 +1,500 @@
 Integration notes
 =================
 
-``qpx_engine`` is delivered as one flat hard block. The chip places four of
-them, and each one serves two 200G IB/Ethernet port pairs. This page lists what
-the chip has to provide and what it gets.
+``qpx_engine`` is one flat hard block of 177.444 um x 208.44 um (run rNN) on
+ASAP7. The chip places four of them, and each serves two 200G IB/Ethernet
+port pairs through its two slices. The IB link layer abuts the west edge, the
+Ethernet MAC faces the east edge across a channel, and the register port,
+scan, clocks and resets enter on the south edge. Slice 0 sits in the north
+half and slice 1 in the south half, and each slice's links use the half of
+the west and east edges beside it.
 
-Hand-off views
---------------
+Figures marked with a run come from the routed layout of that run, and the
+last section names the command that writes each of them.
 
-``make handoff`` builds the views under ``build/handoff``:
+Pins
+----
 
-.. list-table::
+Every signal pin is a rectangle 0.192 um deep at the die edge, as wide as
+the minimum wire of its layer. Inputs of the links are on M4 and their outputs on M6. In each half the
+pins count outward from the middle of the edge, so slice 0's links start
+just above the middle and slice 1's just below it. ``clk_core`` enters at the
+mouth of the west pin channel between the south slice's memories, where its
+net can be buffered.
+
+.. list-table:: Pin map (run rNN)
    :header-rows: 1
 
-   * - View
-     - Content
-   * - GDS
-     - the routed block with fill
-   * - LEF
-     - abstract with pins on M4 and M6 (west and east), M4 (south) and the
-       power pins on M9
-   * - Liberty
-     - timing views at SS and FF, written one corner a session
-   * - Netlist
-     - the final Verilog netlist with scan
-   * - SPEF
-     - extracted parasitics at each corner
-   * - SDC
-     - the constraints of both modes
+   * - Edge
+     - Pins
+     - Layer
+     - Count
+     - Closest pitch (um)
+     - From, to (um)
+   * - west
+     - ``ib_*0`` inputs
+     - M4
+     - 162
+     - 0.576
+     - 105.516 to 203.148
+   * - west
+     - ``ib_*0`` outputs
+     - M6
+     - 164
+     - 0.576
+     - 105.488 to 203.152
+   * - west
+     - ``ib_*1`` inputs
+     - M4
+     - 162
+     - 0.576
+     - 5.292 to 102.924
+   * - west
+     - ``ib_*1`` outputs
+     - M6
+     - 164
+     - 0.576
+     - 5.328 to 102.928
+   * - east
+     - ``eth_*0`` inputs
+     - M4
+     - 162
+     - 0.576
+     - 105.516 to 203.148
+   * - east
+     - ``eth_*0`` outputs
+     - M6
+     - 164
+     - 0.576
+     - 105.488 to 203.152
+   * - east
+     - ``eth_*1`` inputs
+     - M4
+     - 162
+     - 0.576
+     - 5.292 to 102.924
+   * - east
+     - ``eth_*1`` outputs
+     - M6
+     - 164
+     - 0.576
+     - 5.328 to 102.928
+   * - south
+     - ``clk_reg``
+     - M5
+     - 1
+     -
+     - 5.196
+   * - south
+     - ``reg_*``
+     - M5
+     - 83
+     - 0.384
+     - 5.58 to 37.692
+   * - south
+     - ``rst_reg_n``
+     - M5
+     - 1
+     -
+     - 38.076
+   * - south
+     - ``clk_core``
+     - M5
+     - 1
+     -
+     - 64.476
+   * - south
+     - ``rst_core_n``
+     - M5
+     - 1
+     -
+     - 139.644
+   * - south
+     - ``scan_*``
+     - M5
+     - 34
+     - 0.912
+     - 140.604 to 171.948
 
-Placement at the chip
----------------------
+Positions run along the edge from the south-west corner, y on the west and
+east edges and x on the south edge. The supply pins ``VDD`` and ``VSS`` are
+on M9 (see Power).
 
-The IB-side links (``ib_*``) are on the west edge and must abut the IB link
-layer, whose budget is 470 ps for inputs and outputs. The Ethernet-side links
-(``eth_*``) are on the east edge and face the MAC across a channel, with a
-budget of 590 ps. The register port, scan, clocks and resets are on the south
-edge with 4 ns budgets. Each slice's pins take the half of the west and east
-edges next to that slice (slice 0 north).
+Port budgets
+------------
 
-Clocks and resets
------------------
+Every budget counts from the mean clock arrival at the block's registers,
+not from the clock pin, so the chip times its side of a link against the
+insertion delay given under Clocks. Every input is driven by a
+``BUFx4_ASAP7_75t_L`` in the constraints, and the loads are 3 fF on ``ib_*``,
+8 fF on ``eth_*`` and 5 fF on every other output.
+
+.. list-table:: Functional mode (``func``)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay, max / min
+   * - ``ib_*``
+     - ``clk_core``
+     - 470 ps / 0
+   * - ``eth_*``
+     - ``clk_core``
+     - 590 ps / 0
+   * - ``reg_*``
+     - ``clk_reg``
+     - 4 ns / 0
+   * - ``rst_core_n``, ``rst_reg_n``
+     - none
+     - at most 1,176 ps to the first synchronizer stage, clock latency ignored, no hold
+   * - ``scan_en``, ``scan_mode``, ``scan_in``
+     - none
+     - held at 0
+   * - ``scan_out``
+     - none
+     - not observed
+
+.. list-table:: Scan shift mode (``shift``), both clocks at 100 MHz
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay, max / min
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk_core``
+     - 4 ns / 0
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``clk_reg``
+     - 4 ns / 0
+   * - ``scan_en``, ``scan_mode``, ``rst_core_n``, ``rst_reg_n``
+     - none
+     - held at 1
+   * - ``ib_*``, ``eth_*``, ``reg_*``
+     - none
+     - inputs held still and outputs not observed by the tester
+
+Clocks
+------
+
+``clk_core`` runs at 850 MHz (1,176 ps) in functional mode and at 100 MHz in
+scan shift. ``clk_reg`` runs at 100 MHz and is asynchronous to ``clk_core``.
+Both carry 35 ps of setup and 8 ps of hold uncertainty inside the block. The
+tree is built inside the block from each clock pin, so the chip delivers one
+edge to each pin and balances its own registers on the links against the
+block's mean arrival below.
+
+.. list-table:: Insertion delay from the clock pin, functional mode, grade derates included (run rNN)
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Corner
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+   * - ``clk_core``
+     - 12,498 registers
+     - SS
+     - 271.7
+     - 319.6
+     - 374.1
+   * - ``clk_core``
+     - 8 memories
+     - SS
+     - 277.8
+     - 315.2
+     - 353.1
+   * - ``clk_reg``
+     - 599 registers
+     - SS
+     - 169.5
+     - 197.9
+     - 231.9
+   * - ``clk_core``
+     - 12,498 registers
+     - FF
+     - 173.4
+     - 204.3
+     - 237.0
+   * - ``clk_core``
+     - 8 memories
+     - FF
+     - 179.9
+     - 203.5
+     - 226.4
+   * - ``clk_reg``
+     - 599 registers
+     - FF
+     - 109.7
+     - 127.1
+     - 147.8
+
+The earliest figure is an early (0.91) arrival and the latest a late (1.09)
+one, so their spread holds the derates as well as the skew. The timing views
+give the clock pin a minimum and maximum clock tree path of 273.0 and
+321.6 ps at SS and 178.0 and 209.0 ps at FF for a rising edge with no input
+slew (run rNN). A chip tree that balances to the views therefore lands
+within a few picoseconds of the mean above.
+
+Resets
+------
+
+Both resets are asynchronous, active low, and pass a two-flop synchronizer in
+their own domain. No order between them is required. When both are asserted
+together, the engine starts as after a core reset.
 
 .. list-table::
    :header-rows: 1
 
    * - Pin
-     - Requirement
-   * - ``clk_core``
-     - 850 MHz in functional mode, 100 MHz in scan shift
-   * - ``clk_reg``
-     - 100 MHz, asynchronous to ``clk_core``
+     - Minimum low time
+     - After release
+     - Inside the block, SS / FF (run rNN)
    * - ``rst_core_n``
-     - asynchronous, active low, at least 4 ``clk_core`` cycles
+     - 4 ``clk_core`` cycles
+     - input ``ready`` rises at most 270 cycles after the first edge that
+       samples the pin high, once the 256-cycle memory sweep is done
+     - 172.5 / 87.1 ps
    * - ``rst_reg_n``
-     - asynchronous, active low, at least 4 ``clk_reg`` cycles
+     - 4 ``clk_reg`` cycles
+     - the port answers at once, and holds a ``COMMAND`` write until the
+       core is idle
+     - 77.4 / 39.4 ps
 
-Both resets are synchronized inside the block. After a core reset the engine
-needs 256 more cycles for its initialization sweep before it accepts
-descriptors or runs register commands, and every pair must be installed
-again.
+The last column is the path from the pin to its first synchronizer stage,
+setup included. The chip's own reset path to the pin must stay within one
+core period (1,176 ps) less that figure. The timing views cannot carry this
+bound (see Hand-off views), so it is given here. Every pair must be
+installed again after a core reset.
 
 Scan
 ----
 
-Hold ``scan_en`` and ``scan_mode`` low in functional mode. There are 16 chains:
-``scan_in[14:0]`` and ``scan_out[14:0]`` on ``clk_core`` and
-``scan_in[15]``/``scan_out[15]`` on ``clk_reg``. The scan flops of ASAP7 have
-an inverted output, so each chain inverts the data an odd or even number of
-times as its length gives. The chain lengths and inversions are written with
-the netlist. With ``scan_en`` high the memories are neither read nor
-written.
+In functional mode ``scan_en``, ``scan_mode`` and ``scan_in`` are held low.
+In shift mode the tester raises ``scan_en`` and ``scan_mode``, holds both
+resets high, keeps the functional inputs still and runs both clocks at
+100 MHz. With ``scan_en`` high the memories are neither read nor written.
+ASAP7's scan flop has only an inverted output, so a chain of odd length
+inverts its data.
+
+.. list-table:: Scan chains (run rNN)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops per chain
+     - Inverting
+   * - 0 to 3, 5 to 8, 10 to 13
+     - ``clk_core``
+     - 833
+     - yes
+   * - 4, 9, 14
+     - ``clk_core``
+     - 834
+     - no
+   * - 15
+     - ``clk_reg``
+     - 599
+     - yes
+
+That is 13,097 flops (run rNN). The scan shift simulation of the final
+netlist shifts a pattern through all 16 chains while every functional input
+toggles at random (run rNN).
 
 Power
 -----
 
-The block's power pins are on M9. The chip grid feeds them from its bumps.
-The static IR drop limit of 3% per rail is shared between the chip and the
-block, since the drops add.
+The block's supply pins are eight ``VDD`` and eight ``VSS`` straps on M9,
+1.6 um wide and 21.6 um apart for each net, running the full height of the
+block (``VDD`` from x = 15.08 um, ``VSS`` from x = 4.28 um). The chip's M9
+straps must land on them.
+
+.. list-table:: Power at the typical corner, workload on the final netlist (run rNN)
+   :header-rows: 1
+
+   * - Group
+     - Full load (mW)
+     - Idle (mW)
+   * - Standard cells
+     - 36.88
+     - 4.44
+   * - Memories (typical-only view)
+     - 19.42
+     - 1.03
+   * - Total
+     - 56.30
+     - 5.47
+
+Idle is 12.0% of full load on the standard cells, and 92.7% of the flops sit
+behind a clock gate (run rNN). Sign-off prices the full-load window of the
+same workload at 95.8 mW (run rNN), with its own activity and parasitics.
+The chip should budget that figure, the larger of the two.
+
+The static IR drop of the block is 1.04% (run rNN), with ideal supplies on
+its M9 pins. The limit is 3% per rail for the chip and the block together,
+so the chip's grid may drop at most 1.96% of the supply up to those pins.
+
+Keep-outs
+---------
+
+The abstract obstructs M1 to M7 over the whole block, so the chip routes no
+signal across it. On M8 it obstructs the block's 38 supply straps (run rNN),
+0.48 um wide and 5.4 um apart, and the chip should run no M8 over the block
+at all. On M9 the block has only its supply pins, and the chip may run its
+own M9 straps there only where they coincide with those pins. The pins are
+reached at the die edge on their own layer, so the chip keeps its M4 and M6
+tracks (west and east) and its M5 tracks (south) free up to the edge in
+front of each pin group.
+
+Grade
+-----
+
+``scripts/grade.py`` writes the long-life grade from the installed kit's
+Liberty on every build, to ``build/grade/qpx_engine.grade.tcl`` for the
+constraints and ``build/grade/grade.mk`` for the layout flow. Both SDCs and
+every timing report read it from there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Late / early
+     - Made of
+   * - Cell delay
+     - 1.09 / 0.91
+     - 5% OCV and 4% aging
+   * - Net delay
+     - 1.05 / 0.95
+     - 5% OCV
+   * - ``fakeram_256x128`` cell delay
+     - 1.14 / 0.86
+     - 10% OCV for its typical-only view and 4% aging
+   * - Maximum transition
+     - 150 ps on data, 80 ps on clocks
+     - the kit's limit where it is tighter
+   * - Clock trunk
+     - M5 to M7
+     - every net above the last buffer level
+
+The setup and hold tables of the timing views already hold the block's
+derates. Their clock-to-output arcs do not, so the chip must apply the
+grade's cell derates to the block's cell as to its own cells. The views were
+checked that way.
+
+The memory has a typical timing view only. Every figure that involves it is
+therefore an estimate: the block's slack on any path into or out of a memory,
+the insertion delay at the memory clock pins, the memories' share of power,
+and the IR drop, which counts that power. The port timing of the views
+does not depend on it, since every port has a register next to its pin.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views under ``build/handoff`` and checks each one
+against the layout it came from. A check runs after its view is written, and
+a failed check leaves the view in place.
+
+.. list-table:: Views and their checks (run rNN)
+   :header-rows: 1
+
+   * - View
+     - Checked against the layout by
+     - Result
+   * - ``qpx_engine.gds``
+     - top cell, outline against the DEF's die, and a label for every DEF
+       pin on its layer inside its shape
+     - 1,427 of 1,427 pins
+   * - ``qpx_engine.lef``
+     - outline, every signal pin's direction, layer, shape and edge against
+       the DEF, M1 to M7 obstructed over the whole block, above M7 only the
+       supply straps that are not pins, and the supply pins on M9 only
+     - 1,425 signal pins, 16 supply pin shapes, 38 M8 straps
+   * - ``qpx_engine_ss.lib``, ``qpx_engine_ff.lib``
+     - a wrapper around the view timed under the functional constraints,
+       drivers and loads, against flat timing of the routed netlist at the
+       same corner, port by port, setup and hold, within 10 ps
+     - 2,776 port slacks each, largest difference 7.5 ps at SS and 5.1 ps
+       at FF, except the two reset pins (a miss, below)
+   * - ``qpx_engine.v``
+     - read and linked by the timer, ports and directions against the DEF's
+       pins, every logic cell against the DEF's instance and master, both
+       clocks found
+     - 1,425 ports, 62,923 cells
+   * - ``qpx_engine_ss.spef``, ``qpx_engine_ff.spef``
+     - read onto the netlist, one per session, every driver with a load
+       annotated
+     - 0 unannotated, 123 unused adder outputs without a load
+   * - ``qpx_engine.func.sdc``, ``qpx_engine.shift.sdc``
+     - read back on the netlist without error, every port, pin, clock and
+       cell it names found, the mode's clocks with their periods, and the
+       same commands when the timer writes it again
+     - 1,425 ports, 2 clocks, no command lost
+
+The timing views are written one corner a session, from the functional
+constraints with every ``set_driving_cell`` removed, and the writing session
+fails if the timer still holds a driver on any port. A driver inside the view
+would be counted into its arcs, on the clock pin into every arc, and the
+chip's own cells drive the pins again. Both views cover the functional mode
+only. Shift mode is timed with the netlist, the SPEF and
+``qpx_engine.shift.sdc``.
+
+The view check has one miss. The reset pins are bounded in the block by a
+maximum delay that ignores clock latency, and a timing view cannot hold such
+a bound: its setup arc to the synchronizer has the clock tree delay taken
+off. A chip that bounds its reset path through the view is therefore
+optimistic by about the insertion delay, and the check lists it.
+
+.. list-table:: Misses of the timing view check (run rNN)
+   :header-rows: 1
+
+   * - Pin
+     - Flat setup slack, SS / FF (ps)
+     - View setup slack, SS / FF (ps)
+   * - ``rst_core_n``
+     - 1,003.5 / 1,088.9
+     - 1,279.1 / 1,268.9
+   * - ``rst_reg_n``
+     - 1,098.6 / 1,136.6
+     - 1,258.3 / 1,245.9
+
+Use the figures under Resets for these two pins.
+
+Where the figures come from
+---------------------------
+
+Each figure comes from one target on the final layout, with its output under
+``build/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figures
+     - Command
+     - Output
+   * - outline, pin map, M8 straps, supply pins
+     - ``make handoff``
+     - ``handoff/checks/lef.log``
+   * - insertion delay
+     - ``make eol-report``
+     - ``reports/eol_func_slow.rpt``, ``reports/eol_func_fast.rpt``
+   * - clock tree path of the views
+     - ``make handoff``
+     - ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk_core``
+       in ``handoff/qpx_engine_ss.lib`` and ``handoff/qpx_engine_ff.lib``
+   * - reset paths inside the block, view misses
+     - ``make handoff``
+     - 1,176 ps less the flat slack in ``handoff/checks/liberty_ss.log`` and
+       ``handoff/checks/liberty_ff.log``
+   * - scan chains
+     - ``make scan-shift``
+     - ``flow/results/asap7/qpx_engine/base/scan_chains.tsv``,
+       ``reports/scan/shift.log``
+   * - power, idle share, gated flops
+     - ``make idle-power``
+     - ``reports/idle_power.rpt``
+   * - sign-off power, IR drop
+     - ``make signoff``
+     - the sign-off log, ``power`` and ``ir`` checks
+   * - view checks
+     - ``make handoff``
+     - ``handoff/checks/*.log``
