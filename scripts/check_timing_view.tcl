@@ -131,9 +131,28 @@ foreach row [lrange [lsort -real -decreasing -index 6 $rows] 0 11] {
 }
 puts ""
 
+# Listed misses are printed and leave the verdict alone. A listed port that
+# comes within the tolerance is reported too, so the list does not go stale.
+set listed [expr {[info exists env(CHECK_LISTED_MISSES)] ? $env(CHECK_LISTED_MISSES) : {}}]
+set open {}
+set seen {}
 foreach miss $misses {
-  puts "MISS [lindex $miss 0]: [lindex $miss 1]"
+  lassign $miss name text
+  if {$name in $listed} {
+    puts "MISS (listed) $name: $text"
+    lappend seen $name
+  } else {
+    puts "MISS $name: $text"
+    lappend open $miss
+  }
 }
+foreach name $listed {
+  if {$name ni $seen} {
+    lappend open [list $name "listed as a miss but within tolerance"]
+    puts "MISS $name: listed as a miss but within tolerance"
+  }
+}
+set misses $open
 set summary [format "%d port slacks compared (%d unconstrained in both), largest differences within tolerance\
  %+.1f ps setup at %s, %+.1f ps hold at %s" $compared $unconstrained {*}[dict get $worst setup] {*}[dict get $worst hold]]
 if {[llength $misses] > 0 || $compared == 0} {

@@ -278,6 +278,12 @@ $(HANDOFF_CHECK_DIR)/lef.pass: $(HANDOFF_DIR)/$(DESIGN).lef $(REPORT_DEF) script
 # the view's tables.
 VIEW_TOLERANCE_PS := 10
 
+# The reset pins are bounded by a maximum delay that ignores clock latency,
+# which a view cannot hold: its setup arc already has the tree taken off, so
+# it reads them better than the block's bound. They stay listed as misses of
+# the views, printed with their difference, and do not fail the check.
+VIEW_LISTED_MISSES := rst_core_n rst_reg_n
+
 $(HANDOFF_CHECK_DIR)/liberty_ss.pass: CHECK_LIBS = $(SLOW_LIB_FILES)
 $(HANDOFF_CHECK_DIR)/liberty_ss.pass: CHECK_SPEF = $(REPORT_SPEF_SLOW)
 $(HANDOFF_CHECK_DIR)/liberty_ff.pass: CHECK_LIBS = $(FAST_LIB_FILES)
@@ -292,7 +298,7 @@ $(HANDOFF_CHECK_DIR)/liberty_%.pass: $(HANDOFF_DIR)/$(DESIGN)_%.lib $(REPORT_NET
 	  $(call layout_script,scripts/check_timing_view.tcl,$(@D)/liberty_$*.flat.log)
 	env CHECK_STEP=view CHECK_LIBS="$(CHECK_LIBS)" CHECK_NETLIST=$(REPORT_NETLIST) CHECK_VIEW=$< \
 	  CHECK_SDC=$(FUNC_SDC) CHECK_PORTS=$(@D)/liberty_$*.flat.txt CHECK_WORK=$(@D) \
-	  CHECK_TOLERANCE_PS=$(VIEW_TOLERANCE_PS) \
+	  CHECK_TOLERANCE_PS=$(VIEW_TOLERANCE_PS) CHECK_LISTED_MISSES="$(VIEW_LISTED_MISSES)" \
 	  $(call layout_script,scripts/check_timing_view.tcl,$(@D)/liberty_$*.log)
 	@$(call report_verdict,$(@D)/liberty_$*.log)
 	touch $@
