@@ -12,9 +12,11 @@ module qpx_tb;
   localparam int OUTPUT_STALL_LIMIT = 200;
   localparam int INPUT_STALL_LIMIT = 400;
   localparam int COMMAND_LIMIT = 300;
-  localparam int SAME_BANK_BURST = 7;
+  localparam int WB_DEPTH = 9;
+  localparam int SAME_BANK_BURST = WB_DEPTH + 3;
   localparam int HELD_ATTEMPTS = 30;
   localparam int MAX_ERRORS = 40;
+  localparam int SLICE_GATE_BOUND = 24;
 
   // Inputs change this long after the edge. Clock gates inside the engine
   // derive clocks in later delta cycles, and an input that changed on the
@@ -642,6 +644,133 @@ module qpx_tb;
     reg_prev_ack = reg_ack === 1'b1;
   end
 
+  // Slice clock gating, seen at the memories' clock pins. The bound holds
+  // only with both outputs of the slice ready, so a cycle in which one is
+  // low suspends the check until the slice is next active.
+  typedef enum int {ACTIVE_DESCRIPTOR, ACTIVE_COMMAND, ACTIVE_RESET} activity_t;
+
+  int ram_slice [$];
+  bit rams_mapped = 1'b0;
+  longint ram_edges [2] = '{default: 0};
+  longint slice_active_cycle [2] = '{default: 0};
+  activity_t slice_active_kind [2] = '{default: ACTIVE_RESET};
+  bit slice_watched [2] = '{default: 1'b0};
+  int slice_close_max [2] = '{default: 0};
+  int slice_quiet [2][3] = '{default: '{default: 0}};
+  int command_slice = -1;
+  bit command_acknowledged = 1'b0;
+  bit command_reset = 1'b0;
+  bit command_open [2] = '{default: 1'b0};
+
+  // The instance path of a memory names its slice in the RTL and in every netlist
+  function automatic int slice_of_memory(string name);
+    int slice;
+    slice = -1;
+    for (int k = 0; k + 6 <= name.len(); k++)
+      for (int candidate = 0; candidate < 2; candidate++)
+        if (name.substr(k, k + 5) == $sformatf("slice%0d", candidate)) begin
+          if (slice >= 0 && slice != candidate) return -1;
+          slice = candidate;
+        end
+    return slice;
+  endfunction
+
+  function automatic void map_memories();
+    int count [2];
+    count = '{0, 0};
+    for (int k = 0; k < qpx_ram_clock::names.size(); k++) begin
+      ram_slice.push_back(slice_of_memory(qpx_ram_clock::names[k]));
+      if (ram_slice[k] < 0)
+        fail($sformatf("memory %s belongs to no slice", qpx_ram_clock::names[k]));
+      else count[ram_slice[k]]++;
+    end
+    if (count[0] != 4 || count[1] != 4)
+      fail($sformatf("%0d and %0d memories in slices 0 and 1, 4 each expected", count[0],
+                     count[1]));
+    rams_mapped = 1'b1;
+  endfunction
+
+  function automatic longint slice_ram_edges(int slice);
+    longint total;
+    total = 0;
+    for (int k = 0; k < ram_slice.size(); k++)
+      if (ram_slice[k] == slice) total += qpx_ram_clock::edges[k];
+    return total;
+  endfunction
+
+  function automatic string activity_name(activity_t kind);
+    case (kind)
+      ACTIVE_DESCRIPTOR: return "descriptor";
+      ACTIVE_COMMAND: return "command";
+      default: return "core reset";
+    endcase
+  endfunction
+
+  function automatic bit command_requested();
+    return reg_req === 1'b1 && reg_we === 1'b1 && reg_addr === ADDR_COMMAND;
+  endfunction
+
+  // Sampled on the falling edge, when the memories have counted the gated
+  // edges of the rising one. A COMMAND transfer counts as activity of its
+  // slice until reg_ack, which comes after the core has dropped busy. One
+  // that ends without reg_ack, or that meets a core reset and may run again
+  // after the sweep, stays open until a later command is acknowledged,
+  // because the register side starts a command only once the core is idle.
+  always @(negedge clk_core) begin
+    longint edges;
+    longint since;
+    bit active;
+    activity_t kind;
+
+    if (command_requested()) begin
+      if (command_slice < 0) begin
+        command_slice = int'(reg_wdata[9]);
+        command_acknowledged = 1'b0;
+        command_reset = 1'b0;
+      end
+      command_open[command_slice] = 1'b1;
+      if (reg_ack === 1'b1) command_acknowledged = 1'b1;
+      if (rst_core_n !== 1'b1) command_reset = 1'b1;
+    end else if (command_slice >= 0) begin
+      if (command_acknowledged && !command_reset) command_open = '{default: 1'b0};
+      command_slice = -1;
+    end
+
+    if (rams_mapped) begin
+      for (int slice = 0; slice < 2; slice++) begin
+        active = 1'b1;
+        if (core_in_reset) kind = ACTIVE_RESET;
+        else if (command_open[slice]) kind = ACTIVE_COMMAND;
+        else if (in_valid[2 * slice] || in_valid[2 * slice + 1]
+                 || last_accept_cycle[2 * slice] == cycle
+                 || last_accept_cycle[2 * slice + 1] == cycle) kind = ACTIVE_DESCRIPTOR;
+        else active = 1'b0;
+        if (active) begin
+          slice_active_cycle[slice] = cycle;
+          slice_active_kind[slice] = kind;
+          slice_watched[slice] = 1'b1;
+        end
+        if (out_ready[2 * slice] !== 1'b1 || out_ready[2 * slice + 1] !== 1'b1)
+          slice_watched[slice] = 1'b0;
+
+        edges = slice_ram_edges(slice);
+        since = cycle - slice_active_cycle[slice];
+        if (edges != ram_edges[slice] && slice_watched[slice]) begin
+          if (since > slice_close_max[slice]) slice_close_max[slice] = int'(since);
+          if (since > SLICE_GATE_BOUND) begin
+            fail($sformatf("slice %0d memories clocked %0d cycles after its last %s, bound %0d",
+                           slice, since, activity_name(slice_active_kind[slice]),
+                           SLICE_GATE_BOUND));
+            slice_watched[slice] = 1'b0;
+          end
+        end
+        ram_edges[slice] = edges;
+        if (slice_watched[slice] && since == 2 * SLICE_GATE_BOUND)
+          slice_quiet[slice][slice_active_kind[slice]]++;
+      end
+    end
+  end
+
   int last_reg_edges = 0;
   realtime last_ack_time = 0.0;
   bit reg_after_reset = 1'b1;
@@ -966,6 +1095,7 @@ module qpx_tb;
     rst_core_n = 1'b0;
     rst_reg_n = 1'b0;
     #(60.0);
+    map_memories();
     @(posedge clk_core);
     #(core_period_ns * 0.3);
     rst_core_n = 1'b1;
@@ -2162,6 +2292,19 @@ module qpx_tb;
                out_name[link], delivered[link]);
     $display("READs: %0d advanced by more than one PSN, %0d with unequal steps", reads_advanced,
              reads_unequal);
+    for (int slice = 0; slice < 2; slice++) begin
+      $display("slice %0d: %0d memory clock edges, quiet %0d/%0d/%0d times %s, closed within %0d",
+               slice, ram_edges[slice], slice_quiet[slice][ACTIVE_DESCRIPTOR],
+               slice_quiet[slice][ACTIVE_COMMAND], slice_quiet[slice][ACTIVE_RESET],
+               "after descriptor/command/reset", slice_close_max[slice]);
+      if (ram_edges[slice] == 0)
+        fail($sformatf("no clock edge counted at the slice %0d memories", slice));
+      if (test_name == "workload" && slice_quiet[slice][ACTIVE_DESCRIPTOR] == 0)
+        fail($sformatf("slice %0d never went quiet after descriptors with its outputs ready",
+                       slice));
+      if (test_name == "regs" && slice_quiet[slice][ACTIVE_COMMAND] == 0)
+        fail($sformatf("slice %0d never went quiet after a command with its outputs ready", slice));
+    end
     if ((test_name == "translate" || test_name == "hazard" || test_name == "random")
         && (reads_advanced == 0 || reads_unequal == 0))
       fail("the run needs both multi-step READs in sequence and READs with unequal steps");
