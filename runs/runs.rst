@@ -110,3 +110,13 @@ stage.
      - not routed
      - 22,492 with macros
      - r08_link_regions.rst
+   * - r10
+     - 72fb969
+     - sign-off, both modes (bench not built in the netlist simulation)
+     - +50.0
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 12,182
+     - r10_depth9_signoff.rst
