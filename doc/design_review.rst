@@ -229,3 +229,55 @@ model checks of ``make model`` (see *Model checking*).
      - The ECO stage gives every signal input that drives anything but
        buffers or inverters a buffer of its own.
      - sign-off electrical check (run r06)
+
+Review of the signed-off depth-4 block
+--------------------------------------
+
+The block signed off at ``WB_DEPTH`` 4 (run r06) was read again as a
+hand-off, and five findings came back. Each is kept below with what it came
+to.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The planned 47,000 is a count of synthesized cells, but depth 4 was
+       chosen by placed cells. It synthesized to 39,096 cells, 17% under,
+       and cut the same-bank burst from 13 to 9.
+     - serious
+     - ``WB_DEPTH`` 9, whose synthesized count (47,660) is nearest 47,000
+       among the synthesized candidates 8, 9 and 10 (run r07). The placed
+       count is given apart (specification, Size).
+     - burst bar ``WB_DEPTH`` + 3 = 12 in ``workload``
+   * - H2
+     - Placement timing was not understood: +113.6 ps at depth 8 (r01) and
+       -156.2 ps at depth 4 in the r04 flow.
+     - moderate
+     - The r04 figure came from the clock-gate test enables joined to
+       ``scan_en`` before global placement, moved after it since r05. At
+       depth 9 the port paths still missed by 134.1 ps because the placer
+       pulled link units across the die (run r08). Fences along the pin
+       edges bring placement to +3.9 ps (run r09). The worst internal path
+       is the write-back lookup into MOD, which closes at placement, so the
+       RTL is unchanged.
+     - floorplan check (``link_units``); placement timing in ``make
+       flow-ci``
+   * - H3
+     - Run records did not explain the moves between runs.
+     - minor
+     - A record that compares runs gives the worst paths of both.
+     - records r08 and r10 onwards
+   * - H5
+     - A control mutant that holds the slice gate open survived, because no
+       rule said when the slice clock must stop.
+     - moderate
+     - The specification bounds the slice clock to 24 cycles after the last
+       activity, and the testbench counts the clock edges at the memories.
+     - every bench run; control mutants 20 of 20
+
