@@ -1,6 +1,6 @@
 # Reports of the routed block, its hand-off views and the sign-off run
 #
-#   make vt-mix utilization clock-layer-report eol-report idle-power scan-shift
+#   make vt-mix utilization clock-layer-report clock-tree-report eol-report idle-power scan-shift
 #   make handoff
 #   make signoff
 #
@@ -38,9 +38,9 @@ report_verdict = grep -E '^(PASS|FAIL) ' $(1) || { tail -n 20 $(1); echo "no ver
 open_script = openroad -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
   || { grep -E '^FAIL |rror' $(2) || tail -n 20 $(2); echo "failed: $(1), see $(2)"; exit 1; }
 
-.PHONY: reports vt-mix utilization clock-layer-report eol-report idle-power scan-shift handoff signoff \
+.PHONY: reports vt-mix utilization clock-layer-report clock-tree-report eol-report idle-power scan-shift handoff signoff \
   clean-reports
-reports: vt-mix utilization clock-layer-report eol-report idle-power scan-shift
+reports: vt-mix utilization clock-layer-report clock-tree-report eol-report idle-power scan-shift
 
 # Threshold-voltage mix of the final layout
 SLVT_MAX_PCT := 32
@@ -90,6 +90,25 @@ $(REPORT_DIR)/clock_layers.pass: $(REPORT_DEF) $(REPORT_GUIDES) $(GRADE_MK) scri
 	  REPORT_CLOCK_PORTS="$(CLOCK_PORTS)" REPORT_ACCESS_UM=$(CLOCK_ACCESS_UM) \
 	  $(call open_script,scripts/report_clock_layers.tcl,$(REPORT_DIR)/clock_layers.rpt)
 	@$(call report_verdict,$(REPORT_DIR)/clock_layers.rpt)
+	touch $@
+
+# Clock tree of the final layout at each corner: latency, skew, port skew,
+# the memories against the flops, slew and the cells of the tree
+clock-tree-report: $(REPORT_DIR)/clock_tree_slow.pass $(REPORT_DIR)/clock_tree_fast.pass
+
+$(REPORT_DIR)/clock_tree_slow.pass: TREE_LIBS = $(SLOW_LIB_FILES)
+$(REPORT_DIR)/clock_tree_slow.pass: TREE_SPEF = $(REPORT_SPEF_SLOW)
+$(REPORT_DIR)/clock_tree_fast.pass: TREE_LIBS = $(FAST_LIB_FILES)
+$(REPORT_DIR)/clock_tree_fast.pass: TREE_SPEF = $(REPORT_SPEF_FAST)
+
+$(REPORT_DIR)/clock_tree_%.pass: $(REPORT_DEF) $(REPORT_SPEF_SLOW) $(REPORT_SPEF_FAST) $(FUNC_SDC) $(GRADE_TCL) \
+  scripts/report_clock_tree.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	env TREE_LIBS="$(TREE_LIBS)" TREE_LEFS="$(REPORT_LEFS)" TREE_DB=$(REPORT_DEF) TREE_SPEF=$(TREE_SPEF) \
+	  TREE_SDC=$(FUNC_SDC) TREE_RC=$(PLATFORM_DIR)/setRC.tcl \
+	  $(call layout_script,scripts/report_clock_tree.tcl,$(REPORT_DIR)/clock_tree_$*.rpt)
+	@$(call report_verdict,$(REPORT_DIR)/clock_tree_$*.rpt)
 	touch $@
 
 # End-of-life timing, each mode at each corner in a session of its own
