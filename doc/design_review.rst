@@ -273,6 +273,21 @@ to.
      - minor
      - A record that compares runs gives the worst paths of both.
      - records r08 and r10 onwards
+   * - H4
+     - The tree was the tree builder's own, set only by a wire estimate and
+       its arguments, with 329 ps of insertion delay at TT and no designed
+       top. The memories were said to be clocked 25 to 40 ps late, with no
+       reason.
+     - serious
+     - The clock step places a centre buffer in the central band and each
+       branch gate at the band's point nearest its loads, and sizes every
+       clock gate; the tree builder works below them. Insertion delay at SS
+       fell from 317.6 to 258.9 ps, skew from 39.1 to 30.4 ps and port skew
+       from 20.3 to 10.6 ps (runs r10 and r11). The memories' lateness was
+       their late arrival set against the flops' midway mean, that is the
+       derates; measured like flops they are 3 to 8 ps after the mean.
+     - clock-tree report (``make clock-tree-report``); sign-off clocks
+       check; specification, Clock tree
    * - H5
      - A control mutant that holds the slice gate open survived, because no
        rule said when the slice clock must stop.

@@ -268,19 +268,125 @@ The synchronized reset is part of every gate enable that serves registers
 with a reset, so those registers are reset whatever their enable (review
 finding R5). The target is at least 90% of flops behind a gate.
 
-The clock pin ``clk_core`` enters on the south edge at the mouth of a pin
-channel, never under a macro, where its net could not be buffered. The plan
-was an H-tree on M5 to M7 from a root at the die centre. The delivered tree
-is built by the tree builder with SLVT buffers, a BUFx24 root and limits of
-30 ps skew and 60 ps slew, and it meets the port skew with room to spare
-(run r04: 32.9 ps of skew, 13.9 ps at the port registers, 329 ps of latency).
+Clock tree
+~~~~~~~~~~
+
+The clock pin ``clk_core`` enters on the south edge at the mouth of the west
+pin channel of slice 1, never under a macro, where its net could not be
+buffered. The tree builder puts its root buffer (BUFx24) at the pin, and the
+root drives a trunk of about 130 um up the channel to a centre buffer
+(BUFx24) in the middle of the central band. The centre buffer drives the four
+branch gates and the ungated branch, which holds the synchronizers, the
+register-port core side and their leaf gates.
+
+Each slice gate and port gate serves 840 to 980 loads spread all round its
+slice's memories, so the centroid of every branch lies over the memories.
+The gate is placed at the point of the central band nearest that centroid,
+on its own slice's side, which puts all four gates 21 to 33 um of wire from
+the centre buffer. From there a branch reaches up to about 100 um across
+and 86 um up or down to the corners of its half. Below the gates the tree
+builder builds the branches with SLVT buffers (BUFx4f to BUFx24) under
+limits of 30 ps skew and 60 ps slew, and it balances the gated branches
+against the rest.
+
+Synthesis may only use the ICGx1 gate in RVT, and the platform bars every
+clock gate from the layout steps, so the clock tree step sizes the gates
+itself. The branch gates become ICGx8DC in SLVT, which drive the first
+buffer of their branch in about 23 ps at SS. The leaf gates, each of which
+serves five or six flops, become ICGx3 in LVT. Into six flops an ICGx1 has
+90 ps of slew at SS, over the clock limit, so the tree builder had put a
+buffer behind 1,411 of them. An ICGx3 drives the same load with 29 ps of
+slew and needs none.
+
+Most flops are reached through six buffers and two gates. The budget of
+such a flop, without derates, in run r11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - SS (ps)
+     - FF (ps)
+   * - Pin to the root's output
+     - BUFx24
+     - 38
+     - 22
+   * - Trunk up the channel and centre buffer
+     - BUFx24
+     - 44
+     - 34
+   * - Branch gate
+     - ICGx8DC
+     - 22
+     - 15
+   * - First buffer of the branch
+     - BUFx24
+     - 32
+     - 21
+   * - Three levels of branch buffers
+     - BUFx4f to BUFx12f
+     - 85
+     - 57
+   * - Leaf gate and its wire to the flops
+     - ICGx3
+     - 38
+     - 21
+   * - Insertion delay
+     -
+     - 258
+     - 171
+
+The memories hang on their slice gate's branch like flops. Their clock pins
+sit at the outer end of each pin channel, next to the die edge, and each pin
+loads 25 fF, so each memory has a BUFx12f of its own beside the pin. The
+tree builder feeds that buffer from a branch buffer of the nearest corner
+and balances it like a cluster of flops, so the memories are clocked 3 to
+8 ps after the mean of the flops. The clock tree report allows them 15 ps
+either side of it.
+
+Like sign-off, we take a register's clock arrival midway between its early
+and its late arrival. Figures of the routed block in run r11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Limit
+   * - Insertion delay at the flops, least / mean / most
+     - 245 / 258 / 274 ps
+     - 160 / 171 / 184 ps
+     -
+   * - Skew at the flops
+     - 28.7 ps
+     - 24.3 ps
+     - 30 ps in the tree builder, before routing
+   * - Port skew (port registers against the mean)
+     - 11.0 ps
+     - 7.7 ps
+     - 5% of the period (58.8 ps)
+   * - Memories against the flops' mean
+     - +2.8 to +7.7 ps
+     - +3.0 to +8.0 ps
+     - 15 ps either side
+   * - Largest clock slew at a register
+     - 56.8 ps
+     - 40.2 ps
+     - 80 ps (grade), 60 ps at TT (45.0 ps)
+   * - Buffers in the tree
+     - 567, all SLVT
+     -
+     -
+
 Every clock net above the leaf level, that is every net that drives only
-clock buffers, inverters or clock-gate clock pins, is routed on M5 to M7.
-The router's clock layer range leaves out any net that reaches a clock gate,
-so the routing step gives each of these nets (1,299 of them) the trunk layers
-one by one. Leaf nets, which reach register and memory clock pins, use the
-signal layers. The memories hang on the register tree and are clocked 25 to
-40 ps after the mean of the flops.
+clock buffers, inverters or clock-gate clock pins, is routed on M5 to M7. The
+router's clock layer range leaves out any net that reaches a clock gate, so
+the routing step gives each of these nets (469 of them in run r11, with
+``clk_reg``'s tree) the trunk layers one by one. The trunk from the pin to
+the centre buffer runs on M7 with a short piece on M6. Leaf nets, which reach
+register and memory clock pins, use the signal layers.
 
 Resets
 ------
