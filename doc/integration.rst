@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``qpx_engine`` is one flat hard block of 177.444 um x 208.44 um (run rNN) on
+``qpx_engine`` is one flat hard block of 185.652 um x 217.08 um (run r11) on
 ASAP7. The chip places four of them, and each serves two 200G IB/Ethernet
 port pairs through its two slices. The IB link layer abuts the west edge, the
 Ethernet MAC faces the east edge across a channel, and the register port,
@@ -18,11 +18,11 @@ Pins
 Every signal pin is a rectangle 0.192 um deep at the die edge, as wide as
 the minimum wire of its layer. Inputs of the links are on M4 and their outputs on M6. In each half the
 pins count outward from the middle of the edge, so slice 0's links start
-just above the middle and slice 1's just below it. ``clk_core`` enters at the
-mouth of the west pin channel between the south slice's memories, where its
-net can be buffered.
+just above the middle and slice 1's just below it. ``clk_core`` enters on the
+south edge at the mouth of slice 1's west pin channel, between its two IB
+memories, where its net can be buffered.
 
-.. list-table:: Pin map (run rNN)
+.. list-table:: Pin map (run r11)
    :header-rows: 1
 
    * - Edge
@@ -35,50 +35,50 @@ net can be buffered.
      - ``ib_*0`` inputs
      - M4
      - 162
-     - 0.576
-     - 105.516 to 203.148
+     - 0.624
+     - 109.836 to 211.74
    * - west
      - ``ib_*0`` outputs
      - M6
      - 164
      - 0.576
-     - 105.488 to 203.152
+     - 109.84 to 211.792
    * - west
      - ``ib_*1`` inputs
      - M4
      - 162
-     - 0.576
-     - 5.292 to 102.924
+     - 0.624
+     - 5.34 to 107.244
    * - west
      - ``ib_*1`` outputs
      - M6
      - 164
      - 0.576
-     - 5.328 to 102.928
+     - 5.328 to 107.216
    * - east
      - ``eth_*0`` inputs
      - M4
      - 162
-     - 0.576
-     - 105.516 to 203.148
+     - 0.624
+     - 109.836 to 211.74
    * - east
      - ``eth_*0`` outputs
      - M6
      - 164
      - 0.576
-     - 105.488 to 203.152
+     - 109.84 to 211.792
    * - east
      - ``eth_*1`` inputs
      - M4
      - 162
-     - 0.576
-     - 5.292 to 102.924
+     - 0.624
+     - 5.34 to 107.244
    * - east
      - ``eth_*1`` outputs
      - M6
      - 164
      - 0.576
-     - 5.328 to 102.928
+     - 5.328 to 107.216
    * - south
      - ``clk_reg``
      - M5
@@ -89,32 +89,32 @@ net can be buffered.
      - ``reg_*``
      - M5
      - 83
-     - 0.384
-     - 5.58 to 37.692
+     - 0.432
+     - 5.676 to 41.724
    * - south
      - ``rst_reg_n``
      - M5
      - 1
      -
-     - 38.076
+     - 42.156
    * - south
      - ``clk_core``
      - M5
      - 1
      -
-     - 64.476
+     - 68.604
    * - south
      - ``rst_core_n``
      - M5
      - 1
      -
-     - 139.644
+     - 143.82
    * - south
      - ``scan_*``
      - M5
      - 34
-     - 0.912
-     - 140.604 to 171.948
+     - 1.056
+     - 144.876 to 180.108
 
 Positions run along the edge from the south-west corner, y on the west and
 east edges and x on the south edge. The supply pins ``VDD`` and ``VSS`` are
@@ -183,7 +183,16 @@ tree is built inside the block from each clock pin, so the chip delivers one
 edge to each pin and balances its own registers on the links against the
 block's mean arrival below.
 
-.. list-table:: Insertion delay from the clock pin, functional mode, grade derates included (run rNN)
+The ``clk_core`` tree starts with a root buffer at its pin on the south edge.
+The root drives a trunk of about 130 um on M7 up slice 1's west pin channel
+to a centre buffer in the middle of the central band. The centre buffer
+feeds the four branch gates (a slice gate and a port gate for each slice,
+placed in the band on their own slice's side) and the ungated branch that
+holds the synchronizers and the register port's core side. Most flops are
+reached through six buffers and two gates (run r11), and the memories hang
+on their slice gate's branch like flops.
+
+.. list-table:: Insertion delay from the clock pin, functional mode, grade derates included (run r11)
    :header-rows: 1
 
    * - Clock
@@ -193,48 +202,48 @@ block's mean arrival below.
      - Mean (ps)
      - Latest (ps)
    * - ``clk_core``
-     - 12,498 registers
+     - 15,158 registers
      - SS
-     - 271.7
-     - 319.6
-     - 374.1
+     - 217.0
+     - 258.2
+     - 304.3
    * - ``clk_core``
      - 8 memories
      - SS
-     - 277.8
-     - 315.2
-     - 353.1
+     - 233.1
+     - 264.4
+     - 295.0
    * - ``clk_reg``
      - 599 registers
      - SS
-     - 169.5
-     - 197.9
-     - 231.9
+     - 143.5
+     - 166.0
+     - 189.6
    * - ``clk_core``
-     - 12,498 registers
+     - 15,158 registers
      - FF
-     - 173.4
-     - 204.3
-     - 237.0
+     - 143.1
+     - 171.3
+     - 202.9
    * - ``clk_core``
      - 8 memories
      - FF
-     - 179.9
-     - 203.5
-     - 226.4
+     - 156.2
+     - 176.7
+     - 197.7
    * - ``clk_reg``
      - 599 registers
      - FF
-     - 109.7
-     - 127.1
-     - 147.8
+     - 94.8
+     - 109.6
+     - 125.4
 
 The earliest figure is an early (0.91) arrival and the latest a late (1.09)
 one, so their spread holds the derates as well as the skew. The timing views
-give the clock pin a minimum and maximum clock tree path of 273.0 and
-321.6 ps at SS and 178.0 and 209.0 ps at FF for a rising edge with no input
-slew (run rNN). A chip tree that balances to the views therefore lands
-within a few picoseconds of the mean above.
+give the clock pin a minimum and maximum clock tree path of 218.2 and
+261.8 ps at SS and 147.0 and 179.3 ps at FF for a rising edge with no input
+slew (run r11). A chip tree that balances to the views' maximum therefore
+lands about 4 ps (SS) and 8 ps (FF) after the mean above.
 
 Resets
 ------
@@ -249,17 +258,17 @@ together, the engine starts as after a core reset.
    * - Pin
      - Minimum low time
      - After release
-     - Inside the block, SS / FF (run rNN)
+     - Inside the block, SS / FF (run r11)
    * - ``rst_core_n``
      - 4 ``clk_core`` cycles
      - input ``ready`` rises at most 270 cycles after the first edge that
        samples the pin high, once the 256-cycle memory sweep is done
-     - 172.5 / 87.1 ps
+     - 285.4 / 142.3 ps
    * - ``rst_reg_n``
      - 4 ``clk_reg`` cycles
      - the port answers at once, and holds a ``COMMAND`` write until the
        core is idle
-     - 77.4 / 39.4 ps
+     - 132.8 / 66.6 ps
 
 The last column is the path from the pin to its first synchronizer stage,
 setup included. The chip's own reset path to the pin must stay within one
@@ -277,68 +286,69 @@ resets high, keeps the functional inputs still and runs both clocks at
 ASAP7's scan flop has only an inverted output, so a chain of odd length
 inverts its data.
 
-.. list-table:: Scan chains (run rNN)
+.. list-table:: Scan chains (run r11)
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops per chain
      - Inverting
-   * - 0 to 3, 5 to 8, 10 to 13
+   * - 0, 2, 4, 6, 8, 10, 12
      - ``clk_core``
-     - 833
-     - yes
-   * - 4, 9, 14
-     - ``clk_core``
-     - 834
+     - 1,010
      - no
+   * - 1, 3, 5, 7, 9, 11, 13, 14
+     - ``clk_core``
+     - 1,011
+     - yes
    * - 15
      - ``clk_reg``
      - 599
      - yes
 
-That is 13,097 flops (run rNN). The scan shift simulation of the final
+That is 15,757 flops (run r11). The scan shift simulation of the final
 netlist shifts a pattern through all 16 chains while every functional input
-toggles at random (run rNN).
+toggles at random (run r11).
 
 Power
 -----
 
-The block's supply pins are eight ``VDD`` and eight ``VSS`` straps on M9,
-1.6 um wide and 21.6 um apart for each net, running the full height of the
-block (``VDD`` from x = 15.08 um, ``VSS`` from x = 4.28 um). The chip's M9
-straps must land on them.
+The block's supply pins are eight ``VDD`` and nine ``VSS`` straps on M9,
+1.6 um wide and 21.6 um apart for each net, running nearly the full height
+of the block from y = 1.071 um to 216.009 um (``VDD`` from x = 15.08 um,
+``VSS`` from x = 4.28 um, run r11). The chip's M9 straps must land on them.
 
-.. list-table:: Power at the typical corner, workload on the final netlist (run rNN)
+.. list-table:: Power at the typical corner, workload on the final netlist (run r11)
    :header-rows: 1
 
    * - Group
      - Full load (mW)
      - Idle (mW)
    * - Standard cells
-     - 36.88
-     - 4.44
+     - 34.69
+     - 3.85
    * - Memories (typical-only view)
      - 19.42
      - 1.03
    * - Total
-     - 56.30
-     - 5.47
+     - 54.12
+     - 4.88
 
-Idle is 12.0% of full load on the standard cells, and 92.7% of the flops sit
-behind a clock gate (run rNN). Sign-off prices the full-load window of the
-same workload at 95.8 mW (run rNN), with its own activity and parasitics.
+Idle is 11.1% of full load on the standard cells, and 93.9% of the flops sit
+behind a clock gate (run r11). Sign-off prices the full-load window of the
+same workload at 94.0 mW (run r11), with its own activity and parasitics.
 The chip should budget that figure, the larger of the two.
 
-The static IR drop of the block is 1.04% (run rNN), with ideal supplies on
-its M9 pins. The limit is 3% per rail for the chip and the block together,
-so the chip's grid may drop at most 1.96% of the supply up to those pins.
+The static IR drop of the block is 0.754% on ``VDD`` and 0.722% on ``VSS``
+(run r11), with ideal supplies on its M9 pins. The limit is 3% per rail for
+the chip and the block together, so the chip's grid may drop at most 2.24% of
+the supply up to those pins.
 
 Keep-outs
 ---------
 
 The abstract obstructs M1 to M7 over the whole block, so the chip routes no
-signal across it. On M8 it obstructs the block's 38 supply straps (run rNN),
+signal across it. On M8 it obstructs the block's 40 supply straps (run r11),
 0.48 um wide and 5.4 um apart, and the chip should run no M8 over the block
 at all. On M9 the block has only its supply pins, and the chip may run its
 own M9 straps there only where they coincide with those pins. The pins are
@@ -394,7 +404,7 @@ Hand-off views
 against the layout it came from. A check runs after its view is written, and
 a failed check leaves the view in place.
 
-.. list-table:: Views and their checks (run rNN)
+.. list-table:: Views and their checks (run r11)
    :header-rows: 1
 
    * - View
@@ -408,22 +418,22 @@ a failed check leaves the view in place.
      - outline, every signal pin's direction, layer, shape and edge against
        the DEF, M1 to M7 obstructed over the whole block, above M7 only the
        supply straps that are not pins, and the supply pins on M9 only
-     - 1,425 signal pins, 16 supply pin shapes, 38 M8 straps
+     - 1,425 signal pins, 17 supply pin shapes, 40 M8 straps
    * - ``qpx_engine_ss.lib``, ``qpx_engine_ff.lib``
      - a wrapper around the view timed under the functional constraints,
        drivers and loads, against flat timing of the routed netlist at the
        same corner, port by port, setup and hold, within 10 ps
-     - 2,776 port slacks each, largest difference 7.5 ps at SS and 5.1 ps
+     - 2,776 port slacks each, largest difference 3.6 ps at SS and 3.1 ps
        at FF, except the two reset pins (a miss, below)
    * - ``qpx_engine.v``
      - read and linked by the timer, ports and directions against the DEF's
        pins, every logic cell against the DEF's instance and master, both
        clocks found
-     - 1,425 ports, 62,923 cells
+     - 1,425 ports, 69,134 cells
    * - ``qpx_engine_ss.spef``, ``qpx_engine_ff.spef``
      - read onto the netlist, one per session, every driver with a load
        annotated
-     - 0 unannotated, 123 unused adder outputs without a load
+     - 0 unannotated, 75 drivers without a load
    * - ``qpx_engine.func.sdc``, ``qpx_engine.shift.sdc``
      - read back on the netlist without error, every port, pin, clock and
        cell it names found, the mode's clocks with their periods, and the
@@ -444,18 +454,18 @@ a bound: its setup arc to the synchronizer has the clock tree delay taken
 off. A chip that bounds its reset path through the view is therefore
 optimistic by about the insertion delay, and the check lists it.
 
-.. list-table:: Misses of the timing view check (run rNN)
+.. list-table:: Misses of the timing view check (run r11)
    :header-rows: 1
 
    * - Pin
      - Flat setup slack, SS / FF (ps)
      - View setup slack, SS / FF (ps)
    * - ``rst_core_n``
-     - 1,003.5 / 1,088.9
-     - 1,279.1 / 1,268.9
+     - 890.6 / 1,033.7
+     - 1,107.0 / 1,172.4
    * - ``rst_reg_n``
-     - 1,098.6 / 1,136.6
-     - 1,258.3 / 1,245.9
+     - 1,043.2 / 1,109.4
+     - 1,175.8 / 1,198.6
 
 Use the figures under Resets for these two pins.
 
@@ -477,6 +487,9 @@ Each figure comes from one target on the final layout, with its output under
    * - insertion delay
      - ``make eol-report``
      - ``reports/eol_func_slow.rpt``, ``reports/eol_func_fast.rpt``
+   * - buffers and gates from the clock pin to the flops
+     - ``make clock-tree-report``
+     - ``reports/clock_tree_slow.rpt``
    * - clock tree path of the views
      - ``make handoff``
      - ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk_core``

@@ -419,7 +419,7 @@ Scan
 
 Every flop is a scan flop. ASAP7's scan flop ``SDFH`` has only an inverted
 output, so the chains invert. There are separate chains for ``clk_core`` (15
-of 833 or 834 flops) and ``clk_reg`` (1 of 599), stitched by location after
+of 1,010 or 1,011 flops) and ``clk_reg`` (1 of 599), stitched by location after
 the first global placement, and no chain ends on the first stage of a
 synchronizer. Flops behind one clock gate stay together in a chain, which
 cut the hold misses after the tree from 9,302 to about 4,300. Each
@@ -475,7 +475,7 @@ pins on M9. The plan had sparse M5 and M6 straps, because M5 to M7 carry the
 clock trunks and the crossing buses. With M5 straps every 10.8 um the 99th
 percentile of the cell drop came to 16 mV in a first estimate, close to the
 limit, so M5 straps stand every 2.7 um and M6 and M7 carry none. The routed
-block drops 0.85% (run r04).
+block drops 0.75% (run r11).
 The macros' M4 rails are joined by a macro grid. The static IR drop limit is
 3% per rail, with 5 mW added for each memory at full rate.
 
