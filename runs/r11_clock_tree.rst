@@ -4,21 +4,21 @@ Run r11: designed top of the clock tree
 The block at ``WB_DEPTH`` 9 (commit 78db3c4), rebuilt from the clock tree
 step with a top of the tree of our own, leaf gates sized in the tree step and
 an ECO that repairs to its margins. Both layouts below, r10 and r11, start from the same
-placed database (``3_place.odb`` byte for byte). The timing group of sign-off
-passed on the new layout:
+placed database (``3_place.odb`` byte for byte). The whole sign-off passed on the new layout
+(``runs/r11_signoff.txt``, figures recorded in ``runs/signoff.csv``):
 
 .. code-block:: none
 
-    PASS  parasitics   3 of 3 items passed
-    PASS  electrical   13 of 13 items passed
     PASS  slack        36 of 36 items passed
-    PASS  corners      11 of 11 items passed
-    PASS  constrained  19 of 19 items passed
     PASS  clocks       16 of 16 items passed
-    PASS  exceptions   3 of 3 items passed
-    PASS  sdc          23 of 23 items passed
-    SIGNOFF PARTIAL qpx_engine (not signed off): 8 passed; not run: lock,
-          design, bench, coverage, mutants, gatesim, ...
+    PASS  gatesim      20 of 20 items passed
+    PASS  mutants      2 of 2 items passed   (30 of 30, 20 of 20)
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed   (0.754% VDD, 0.722% VSS)
+    PASS  power        4 of 4 items passed   (94.0 mW at full load)
+    PASS  goals        3 of 3 items passed   (die_area_um2 40301)
+    SIGNOFF PASS qpx_engine: 28 passed; not applicable: frozen, antenna,
+          rebuilt, levels, faults, record
 
 The tree before
 ---------------
@@ -207,6 +207,6 @@ of 34.694 mW in the standard cells) and 93.9% of flops behind a gate. It was
 not run on the layout before, so the change is not known. The scan shift
 simulation of the final netlist passed on all 16 chains.
 
-Not checked in this run: the rest of sign-off (DRC, LVS, power, IR drop,
-the netlist simulations and the RTL checks), and the clock figures in shift
-mode, which the clock tree report does not cover.
+Not checked in this run: the clock figures in shift mode, which the clock
+tree report does not cover (sign-off's port skew in shift mode is 9.0 ps at
+SS).

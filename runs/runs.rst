@@ -120,3 +120,13 @@ stage.
      - 0
      - 12,182
      - r10_depth9_signoff.rst
+   * - r11
+     - 78db3c4
+     - sign-off, both modes
+     - +98.6
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 11,601
+     - r11_clock_tree.rst

@@ -5,17 +5,17 @@ qpx_engine,bench_full_start_ns,14975
 qpx_engine,bench_idle_end_ns,19213
 qpx_engine,bench_idle_start_ns,17114
 qpx_engine,bench_latency_cycles,7
-qpx_engine,bench_same_bank_burst,9
-qpx_engine,cell_area_um2,10054.9
-qpx_engine,core_area_um2,36157.6
-qpx_engine,die_area_um2,36986.4
+qpx_engine,bench_same_bank_burst,14
+qpx_engine,cell_area_um2,11601.1
+qpx_engine,core_area_um2,39436.1
+qpx_engine,die_area_um2,40301.3
 qpx_engine,excepted_endpoints,4720
 qpx_engine,exceptions,18
-qpx_engine,hold_slack_ns,0.007508
+qpx_engine,hold_slack_ns,0.007637
 qpx_engine,max_delays_ns,1.176
 qpx_engine,period_ns,1.176
-qpx_engine,power_mw,95.7862
-qpx_engine,setup_slack_ns,0.03666
-qpx_engine,synth_cells,39096
-qpx_engine,timed_endpoints,58832
-qpx_engine,wire_length_um,772594
+qpx_engine,power_mw,94.002
+qpx_engine,setup_slack_ns,0.098622
+qpx_engine,synth_cells,47660
+qpx_engine,timed_endpoints,70372
+qpx_engine,wire_length_um,817455

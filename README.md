@@ -12,35 +12,36 @@ per cycle. A register port on its own clock installs, tears down and reads
 back pairs. The block is one flat hard macro on ASAP7, closed at 850 MHz at
 the ten-year grade.
 
-<img src="runs/layout.png" alt="Routed block" width="360">
+<img src="runs/layout.png" alt="Routed block: memories in blue, standard-cell density in grey, clock trunk in red" width="360">
 
 ## Targets and results
 
 The block is signed off: `signoff run signoff/qpx_engine.toml` gave
 **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults
-and record not applicable) on the layout of commit 4099a0b, which later
-commits rebuild with the same netlist and DEF checksums, run r06 in
+and record not applicable) on the layout of commit 78db3c4, run r11 in
 [runs/runs.rst](runs/runs.rst), and the project's own reports passed on the
 same layout ([runs/reports.rst](runs/reports.rst)). The memory has a
 typical-only timing view, so every path that touches it is an estimate.
 
 | Target | Requirement | Result | Source |
 |---|---|---|---|
-| Core clock | 850 MHz at SS 0.63 V 100 C, hold also at FF | setup +36.7 ps at SS, hold +7.5 ps at FF, +22.4 ps at SS | sign-off r06 |
-| Register-port clock | 100 MHz, asynchronous | timed in both modes, crossings bounded to 1.176 ns | sign-off r06 |
-| Clock uncertainty | 35 ps setup, 8 ps hold | in both SDCs, checked by sign-off | sign-off r06 |
-| Modes | functional and scan shift at 100 MHz | both signed off at SS, TT and FF; shift setup +923 ps | sign-off r06 |
-| Port budgets | IB 470 ps, Ethernet 590 ps, register port and scan 4 ns | met at every corner; port skew 13.1 ps | sign-off r06 |
-| Grade | 4% aging on cells, 150 ps data and 80 ps clock slew, trunk on M5 to M7 | derates read back at every corner; 1,273 of 1,273 trunk nets on M5 to M7 | eol and clock-layer reports |
+| Core clock | 850 MHz at SS 0.63 V 100 C, hold also at FF | setup +98.6 ps at SS, hold +7.6 ps at FF, +27.6 ps at SS | sign-off r11 |
+| Register-port clock | 100 MHz, asynchronous | timed in both modes, crossings bounded to 1.176 ns | sign-off r11 |
+| Clock uncertainty | 35 ps setup, 8 ps hold | in both SDCs, checked by sign-off | sign-off r11 |
+| Modes | functional and scan shift at 100 MHz | both signed off at SS, TT and FF; shift setup +937 ps | sign-off r11 |
+| Port budgets | IB 470 ps, Ethernet 590 ps, register port and scan 4 ns | met at every corner; port skew 10.6 ps at SS | sign-off r11 |
+| Clock tree | designed top, trunk on M5 to M7 | 258.9 ps insertion at SS, 30.4 ps skew, memories 3 to 8 ps after the flops; 469 of 469 trunk nets on M5 to M7 | sign-off r11, clock-tree and clock-layer reports |
+| Grade | 4% aging on cells, 150 ps data and 80 ps clock slew | derates read back at every corner, aging named apart; worst slew 130.7 ps data, 69.4 ps clock | end-of-life report |
 | Latency | at most 8 cycles uncontended | 7 cycles | testbench workload |
 | Throughput | one descriptor per cycle per slice, alternating banks | 100 per 100 cycles | testbench workload |
-| Outline | rectangle, aspect 1:1 to 1.4:1, 53% starting utilization | 177.4 um x 208.4 um (1.17), 53.1% | utilization report |
-| Layers | signals M1 to M7, power M8 and M9 | routing check passed | sign-off r06 |
-| Vt mix | SLVT at most 32% of cells | 4.7% | Vt mix report |
-| Idle power | at most 15% of full load, 90% of flops gated | 12.0%, 92.7% | idle-power report |
-| Static IR drop | 3% per rail, 5 mW per memory | 1.04% | sign-off r06 |
-| Size | about 47,000 placed cells, `WB_DEPTH` 4 to 12 | `WB_DEPTH` 4: 52,544 cells at the first placement, 62,915 routed (planned size corrected, [doc/specification.rst](doc/specification.rst), Size) | runs r02 and r06 |
-| DRC, LVS | no violation beyond a stock block's | 0 router and 0 DRC violations, LVS clean | sign-off r06 |
+| Outline | rectangle, aspect 1:1 to 1.4:1, 53% starting utilization, at most 41,500 um2 | 185.7 um x 217.1 um (40,301 um2, 1.17), 53.4% | sign-off r11, utilization report |
+| Layers | signals M1 to M7, power M8 and M9 | routing check passed | sign-off r11 |
+| Vt mix | SLVT at most 32% of cells | 5.0% | Vt mix report |
+| Idle power | at most 15% of full load, 90% of flops gated | 11.1%, 93.9% | idle-power report |
+| Static IR drop | 3% per rail, 5 mW per memory | 0.75% | sign-off r11 |
+| Size | about 47,000 synthesized cells, `WB_DEPTH` 4 to 12 | `WB_DEPTH` 9: 47,660 synthesized cells (run r07), 65,434 placed (run r09) | runs r07, r09 |
+| Same-bank burst | `WB_DEPTH` + 3 descriptors at full rate | 14 (bar 12) | testbench workload |
+| DRC, LVS | no violation beyond a stock block's | 0 router and 0 DRC violations, LVS clean | sign-off r11 |
 
 ## Using the repository
 
@@ -58,8 +59,8 @@ ends with a line `N passed, N failed`.
 |---|---|
 | `make synth floorplan place cts route eco final` | the flow stage by stage, each stage redone only when its inputs change, results under `build/` |
 | `make equivalence` | the synthesized, placed and final netlists against the RTL |
-| `make reports` | Vt mix, starting utilization, clock-layer report, end-of-life timing report, idle power, scan shift simulation |
-| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC under `build/handoff/` |
+| `make reports` | Vt mix, starting utilization, clock-layer report, clock-tree report, end-of-life timing report, idle power, scan shift simulation |
+| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC under `build/handoff/`, each checked against the layout |
 | `make signoff` | the whole flow from a clean build, the sign-off command and the reports |
 | `make model` | the protocol and pipeline model checks (outside CI; needs Debian's `rumur`) |
 | `make picture` | the layout picture above |
@@ -89,24 +90,36 @@ step. `build/` may be a link to a cache folder.
 
 ## Status
 
-The RTL is frozen at commit dbcd2b6; a later RTL change needs a reason from
-a report, a review or a failing test. The testbench covers 99.5% of the RTL's
-lines and 98.9% of its branches and catches 30 of 30 drawn mutants and 19 of
-20 in control logic. The one survivor keeps the slice clock gate open one
-cycle longer and has no effect at the ports. `signoff/pending` holds no open
-item.
+The RTL is frozen at commit db33322, which set `WB_DEPTH` to 9, the depth
+whose synthesized count is nearest the planned 47,000 (hand-off review,
+finding H1 in [doc/design_review.rst](doc/design_review.rst)); a later RTL
+change needs a reason from a report, a review or a failing test. The
+testbench covers 99.5% of the RTL's lines and 98.9% of its branches and
+catches 30 of 30 drawn mutants and 20 of 20 in control logic. It checks the
+slice-clock bound of the specification at the memories' clock pins.
+`signoff/pending` holds no open item.
 
-What is built differs from the plan in three places, each written down in
-the specification: `WB_DEPTH` is 4 instead of 8, because no depth reaches
-the planned 47,000 placed cells; the clock tree is the tree builder's, with
-its trunk nets kept on M5 to M7, instead of an H-tree from the die centre;
-and the M5 power straps are dense rather than sparse, for IR drop.
+Placement at SS with ideal clocks, the scan flops, clock gates, the grade's
+derates and uncertainty in, closes with +3.9 ps at depth 9 (run r09), once
+each slice's link units are fenced beside their pins. The worst internal path
+there is the write-back lookup into MOD.
 
-Known limits of the checks: the flow's placement stage, before the clock
-tree and its repair, reads -156 ps at SS with ideal clocks on the write-back
-buffer lookup; the flow's last repair after the tree closes it. Hold at FF
-has 7.5 ps of margin. Two rules of the pipeline model (the previous-cycle
-reservation and the command block) are not checked at a size that finished
-within five minutes (doc/models.rst). Sign-off does not trace scan
+What is built differs from the plan in two places, each written down in
+the specification: the clock tree's designed top is a centre buffer in the
+central band fed from a root at the clock pin, with the branch gates placed
+in the band, instead of an H-tree from the die centre; and the M5 power
+straps are dense rather than sparse, for IR drop.
+
+Known limits of the checks: hold at FF has 7.6 ps of margin. Two rules of
+the pipeline model (the previous-cycle reservation and the command block)
+are not checked at a size that finished within five minutes
+(doc/models.rst). The slice-clock check takes a register command to end at
+its acknowledge on the register port, a few `clk_reg` cycles after the
+core's `busy` falls, so it is looser after commands than the rule; it pauses
+while an output of the slice is not ready. The clock-tree report covers the
+functional mode only. The timing views read the two reset pins better than
+the block's bound, which a view cannot hold; they are listed misses in
+[doc/integration.rst](doc/integration.rst). Sign-off does not trace scan
 chains; the project's scan shift simulation does. The memory is a black box
-for DRC and LVS.
+for DRC and LVS, and the design-rule deck samples windows of the die (84 of
+418 in run r11).
