@@ -130,3 +130,13 @@ stage.
      - 0
      - 11,601
      - r11_clock_tree.rst
+   * - r12
+     - ae7ca23, clean checkout
+     - ``make signoff``: sign-off, reports, hand-off views
+     - +98.6
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 11,601
+     - r12_clean_signoff.rst

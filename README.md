@@ -16,32 +16,36 @@ the ten-year grade.
 
 ## Targets and results
 
-The block is signed off: `signoff run signoff/qpx_engine.toml` gave
-**SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults
-and record not applicable) on the layout of commit 78db3c4, run r11 in
-[runs/runs.rst](runs/runs.rst), and the project's own reports passed on the
-same layout ([runs/reports.rst](runs/reports.rst)). The memory has a
-typical-only timing view, so every path that touches it is an estimate.
+The block is signed off and released as 1.0. On the build of a clean
+checkout (`make signoff` on an empty build folder, run r12),
+`signoff run signoff/qpx_engine.toml --release` gave **SIGNOFF PASS** with
+nothing open (29 checks passed, the record check among them; frozen,
+antenna, rebuilt, levels and faults not applicable), see
+[runs/release_1.0.rst](runs/release_1.0.rst). The layout is the same, by
+checksum, as that of run r11 in [runs/runs.rst](runs/runs.rst), and the
+project's own reports passed on it ([runs/reports.rst](runs/reports.rst)).
+The memory has a typical-only timing view, so every path that touches it is
+an estimate.
 
 | Target | Requirement | Result | Source |
 |---|---|---|---|
-| Core clock | 850 MHz at SS 0.63 V 100 C, hold also at FF | setup +98.6 ps at SS, hold +7.6 ps at FF, +27.6 ps at SS | sign-off r11 |
-| Register-port clock | 100 MHz, asynchronous | timed in both modes, crossings bounded to 1.176 ns | sign-off r11 |
-| Clock uncertainty | 35 ps setup, 8 ps hold | in both SDCs, checked by sign-off | sign-off r11 |
-| Modes | functional and scan shift at 100 MHz | both signed off at SS, TT and FF; shift setup +937 ps | sign-off r11 |
-| Port budgets | IB 470 ps, Ethernet 590 ps, register port and scan 4 ns | met at every corner; port skew 10.6 ps at SS | sign-off r11 |
-| Clock tree | designed top, trunk on M5 to M7 | 258.9 ps insertion at SS, 30.4 ps skew, memories 3 to 8 ps after the flops; 469 of 469 trunk nets on M5 to M7 | sign-off r11, clock-tree and clock-layer reports |
+| Core clock | 850 MHz at SS 0.63 V 100 C, hold also at FF | setup +98.6 ps at SS, hold +7.6 ps at FF, +27.6 ps at SS | release run |
+| Register-port clock | 100 MHz, asynchronous | timed in both modes, crossings bounded to 1.176 ns | release run |
+| Clock uncertainty | 35 ps setup, 8 ps hold | in both SDCs, checked by sign-off | release run |
+| Modes | functional and scan shift at 100 MHz | both signed off at SS, TT and FF; shift setup +937 ps | release run |
+| Port budgets | IB 470 ps, Ethernet 590 ps, register port and scan 4 ns | met at every corner; port skew 10.6 ps at SS | release run |
+| Clock tree | designed top, trunk on M5 to M7 | 258.9 ps insertion at SS, 30.4 ps skew, memories 3 to 8 ps after the flops; 469 of 469 trunk nets on M5 to M7 | release run, clock-tree and clock-layer reports |
 | Grade | 4% aging on cells, 150 ps data and 80 ps clock slew | derates read back at every corner, aging named apart; worst slew 130.7 ps data, 69.4 ps clock | end-of-life report |
 | Latency | at most 8 cycles uncontended | 7 cycles | testbench workload |
 | Throughput | one descriptor per cycle per slice, alternating banks | 100 per 100 cycles | testbench workload |
-| Outline | rectangle, aspect 1:1 to 1.4:1, 53% starting utilization, at most 41,500 um2 | 185.7 um x 217.1 um (40,301 um2, 1.17), 53.4% | sign-off r11, utilization report |
-| Layers | signals M1 to M7, power M8 and M9 | routing check passed | sign-off r11 |
+| Outline | rectangle, aspect 1:1 to 1.4:1, 53% starting utilization, at most 41,500 um2 | 185.7 um x 217.1 um (40,301 um2, 1.17), 53.4% | release run, utilization report |
+| Layers | signals M1 to M7, power M8 and M9 | routing check passed | release run |
 | Vt mix | SLVT at most 32% of cells | 5.0% | Vt mix report |
 | Idle power | at most 15% of full load, 90% of flops gated | 11.1%, 93.9% | idle-power report |
-| Static IR drop | 3% per rail, 5 mW per memory | 0.75% | sign-off r11 |
+| Static IR drop | 3% per rail, 5 mW per memory | 0.75% | release run |
 | Size | about 47,000 synthesized cells, `WB_DEPTH` 4 to 12 | `WB_DEPTH` 9: 47,660 synthesized cells (run r07), 65,434 placed (run r09) | runs r07, r09 |
 | Same-bank burst | `WB_DEPTH` + 3 descriptors at full rate | 14 (bar 12) | testbench workload |
-| DRC, LVS | no violation beyond a stock block's | 0 router and 0 DRC violations, LVS clean | sign-off r11 |
+| DRC, LVS | no violation beyond a stock block's | 0 router and 0 DRC violations in three draws of 84 windows (168 of 418 distinct), LVS clean | release run, drc seeds 2 and 3 |
 
 ## Using the repository
 
@@ -88,6 +92,20 @@ step. `build/` may be a link to a cache folder.
 | `doc/` | specification, interface, integration notes, design review, model checking |
 | `runs/` | the run table, the run records, the sign-off figures and the layout picture |
 
+## Release 1.0
+
+Run for the release, on the layout of run r12 (commit ae7ca23): `make
+signoff` from a clean checkout on an empty build folder, which rebuilt every
+result from committed files, passed sign-off with the record check (every
+main figure within 2% of `runs/signoff.csv`, in fact the same layout as run
+r11) and passed every project report and hand-off view check; the release
+run of the sign-off command; and the drc check alone with seeds 2 and 3.
+The tag `v1.0` marks the release commit.
+
+Not run for the release: timing of the block inside a chip top, the
+design-rule deck on every window of the die, and any chip-level or silicon
+check.
+
 ## Status
 
 The RTL is frozen at commit db33322, which set `WB_DEPTH` to 9, the depth
@@ -121,5 +139,5 @@ functional mode only. The timing views read the two reset pins better than
 the block's bound, which a view cannot hold; they are listed misses in
 [doc/integration.rst](doc/integration.rst). Sign-off does not trace scan
 chains; the project's scan shift simulation does. The memory is a black box
-for DRC and LVS, and the design-rule deck samples windows of the die (84 of
-418 in run r11).
+for DRC and LVS, and the design-rule deck samples windows of the die (168
+of 418 over the three draws of the release).
