@@ -56,7 +56,7 @@ Figures of the release run
    * - Figure
      - Value
    * - Setup, func SS / TT / FF
-     - +98.6 / +233.4 / +304.8 ps
+     - +98.6 / +233.3 / +304.8 ps
    * - Hold, func SS / FF
      - +27.6 / +7.6 ps
    * - Setup, shift SS
