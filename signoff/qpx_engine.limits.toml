@@ -4,7 +4,7 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 47,000 placed standard cells; this is the ceiling, twice that.
+# Planned size is about 47,000 synthesized standard cells; this is the ceiling, twice that.
 cells = 94000
 
 [limits]
