@@ -20,15 +20,20 @@ layout_script = $(LAYPNR) -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
   || { tail -n 20 $(2); echo "failed: $(1), see $(2)"; exit 1; }
 
 # Synthesis
+# $(call synthesize,RTL FILES,FOLDER): the netlist $(DESIGN).v and its stages in FOLDER
+define synthesize
+	@mkdir -p $(2)
+	rm -rf $(2)/$(DESIGN).v $(2)/stages
+	env DESIGN_NAME=$(DESIGN) VERILOG_FILES="$(1)" SDC_FILE=$(FUNC_SDC) QPX_SCAN_FREE=1 \
+	  SYNTH_LIB_FILES="$(SYNTH_LIBS)" SYNTH_LEF_FILES="$(SYNTH_LEFS)" SYNTH_DIR=$(2) NUM_CORES=$(THREADS) \
+	  $(GATESYN) --run-record $(2)/run.json $(SYNTH_SCRIPT) > $(2)/synth.log 2>&1 \
+	  || { tail -n 20 $(2)/synth.log; exit 1; }
+	@grep -h 'FLOW-040' $(2)/synth.log
+	@test -s $(2)/$(DESIGN).v
+endef
+
 $(SYNTH_NETLIST): $(STAMPS)/synth
-	@mkdir -p $(SYNTH_DIR)
-	rm -rf $@ $(SYNTH_DIR)/stages
-	env DESIGN_NAME=$(DESIGN) VERILOG_FILES="$(RTL_FILES)" SDC_FILE=$(FUNC_SDC) QPX_SCAN_FREE=1 \
-	  SYNTH_LIB_FILES="$(SYNTH_LIBS)" SYNTH_LEF_FILES="$(SYNTH_LEFS)" SYNTH_DIR=$(SYNTH_DIR) NUM_CORES=$(THREADS) \
-	  $(GATESYN) --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
-	@test -s $@
+	$(call synthesize,$(RTL_FILES),$(SYNTH_DIR))
 
 # Equivalence
 # eqcheck refuses paths through links and inputs in its working folder, so it
@@ -36,22 +41,32 @@ $(SYNTH_NETLIST): $(STAMPS)/synth
 EQCHECK_REAL = $(realpath $(BUILD))/eqcheck
 EQCHECK_LIBS = $(addprefix --lib ,$(SLOW_LIB_FILES))
 
-$(EQCHECK_DIR)/reference/$(DESIGN).v: $(STAMPS)/synth
+# $(call reference,RTL FILES): the reference of the RTL for a proof, at $@
+define reference
 	@mkdir -p $(@D)
-	$(GATESYN) ref --top $(DESIGN) $(EQCHECK_LIBS) -o $@ --findings $@.found $(RTL_FILES) \
+	$(GATESYN) ref --top $(DESIGN) $(EQCHECK_LIBS) -o $@ --findings $@.found $(1) \
 	  > $(@D)/ref.log 2>&1 || { tail -n 20 $(@D)/ref.log; exit 1; }
+endef
 
-# $(call eqcheck_job,STAGE,NETLIST,HINTS,EXTRA): prove NETLIST against the RTL
+$(EQCHECK_DIR)/reference/$(DESIGN).v: $(STAMPS)/synth
+	$(call reference,$(RTL_FILES))
+
+# $(call eqcheck_job,STAGE,NETLIST,HINTS,EXTRA[,REFERENCE]): prove NETLIST against the RTL,
+# or against the RTL of another reference
 define eqcheck_job
-$(EQCHECK_DIR)/$(1)/pass: $(2) $(EQCHECK_DIR)/reference/$(DESIGN).v tools/eqcheck_job.py
+$(call eqcheck_job_against,$(1),$(2),$(3),$(4),$(or $(5),$(EQCHECK_DIR)/reference/$(DESIGN).v))
+endef
+
+define eqcheck_job_against
+$(EQCHECK_DIR)/$(1)/pass: $(2) $(5) tools/eqcheck_job.py
 	@mkdir -p $(EQCHECK_DIR)/$(1)
 	rm -rf $(EQCHECK_DIR)/$(1)/in $$@
 	mkdir -p $(EQCHECK_DIR)/$(1)/in
-	cp $(EQCHECK_DIR)/reference/$(DESIGN).v $(EQCHECK_DIR)/reference/$(DESIGN).v.boxes $(EQCHECK_DIR)/$(1)/in/
+	cp $(5) $(5).boxes $(EQCHECK_DIR)/$(1)/in/
 	cp $(2) $(EQCHECK_DIR)/$(1)/in/netlist.v
 	$(if $(3),cp -r $(3) $(EQCHECK_DIR)/$(1)/in/hints)
 	python3 tools/eqcheck_job.py --folder $(EQCHECK_REAL)/$(1) --golden $(EQCHECK_REAL)/$(1)/in/$(DESIGN).v \
-	  --candidate $(EQCHECK_REAL)/$(1)/in/netlist.v --findings $(EQCHECK_DIR)/reference/$(DESIGN).v.found \
+	  --candidate $(EQCHECK_REAL)/$(1)/in/netlist.v --findings $(5).found \
 	  --top $(DESIGN) $(EQCHECK_LIBS) --clock clk_core --clock clk_reg $(if $(3),--hints $(EQCHECK_REAL)/$(1)/in/hints) \
 	  $(4) --wall $(EQCHECK_WALL) --threads $(THREADS) --output $(EQCHECK_DIR)/$(1)/job.yaml
 	cd $(EQCHECK_REAL)/$(1) && $(EQCHECK) --config job.yaml > run.log 2>&1 \
