@@ -46,7 +46,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 export QPX_GRADE := $(abspath $(GRADE_TCL))
 export QPX_GRADE_MK := $(abspath $(GRADE_MK))
 
-.PHONY: all synth floorplan place flow-ci timing equivalence ci signoff-rtl signoff-early xcheck picture clean FORCE
+.PHONY: all synth floorplan place repair flow-ci timing equivalence ci signoff-rtl signoff-early xcheck picture clean FORCE
 all: place
 
 # Flow settings
@@ -185,10 +185,10 @@ $(FLOW_RESULTS)/5_2_route.odb: $(STAMPS)/detail_route $(FLOW_RESULTS)/5_1_grt.od
 	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.*
 	$(ORFS) do-5_2_route
 
-# ECO and filler cells
-# The ECO script runs on the routed database ahead of the filler cells, in
+# Timing repair and filler cells
+# The repair script runs on the routed database ahead of the filler cells, in
 # the flow's fill step.
-eco: $(FLOW_RESULTS)/5_route.odb
+repair: $(FLOW_RESULTS)/5_route.odb
 
 $(FLOW_RESULTS)/5_route.odb: $(STAMPS)/eco $(FLOW_RESULTS)/5_2_route.odb
 	rm -f $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.*
@@ -260,9 +260,10 @@ equivalence: $(EQUIVALENCE_PASSES)
 # Continuous integration
 # Each step runs even when an earlier one failed, and the summary line counts
 # them. Sign-off checks the lock, the testbench, coverage and mutants on the
-# RTL, and the placed block's constraints and taps (--early).
+# RTL, and the placed block's constraints and taps (--early). The ECO's
+# patched copy of the RTL and testbench gets the same checks of its own.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-CI_STEPS := signoff-rtl flow-ci equivalence signoff-early xcheck
+CI_STEPS := signoff-rtl flow-ci equivalence signoff-early xcheck eco-signoff-rtl
 
 ci:
 	@passed=0; failed=0; \
@@ -286,6 +287,9 @@ xcheck:
 # Reports, hand-off views and the sign-off run
 include scripts/reports.mk
 
+# Functional ECOs on the released layout
+include eco/eco.mk
+
 # Layout picture for the README, committed under runs/
 picture: $(BUILD)/final/$(DESIGN).def scripts/layout_picture.tcl
 	rm -f runs/layout.png
@@ -297,6 +301,6 @@ picture: $(BUILD)/final/$(DESIGN).def scripts/layout_picture.tcl
 include model/model.mk
 
 clean:
-	rm -rf $(STAMPS) $(GRADE_DIR) $(SYNTH_DIR) $(BUILD)/flow $(CHECK_DIR) $(EQUIVALENCE_DIR) $(FINAL_DIR)
+	rm -rf $(STAMPS) $(GRADE_DIR) $(SYNTH_DIR) $(BUILD)/flow $(CHECK_DIR) $(EQUIVALENCE_DIR) $(FINAL_DIR) $(BUILD)/eco
 
 .DELETE_ON_ERROR:

@@ -1,12 +1,13 @@
 # Reports of the routed block, its hand-off views and the sign-off run
 #
 #   make vt-mix utilization clock-layer-report clock-tree-report eol-report idle-power scan-shift
-#   make handoff
+#   make handoff-views
 #   make signoff
 #
 # Each report ends in a PASS or FAIL line per figure, and its target fails on
 # a FAIL, a crash or a missing verdict. REPORT_DEF and the other inputs below
-# may be pointed at another layout on the command line.
+# may be pointed at another layout on the command line, as eco/eco.mk does
+# for the ECO's layout and the views of each release.
 
 REPORT_DIR := $(BUILD)/reports
 POWER_DIR := $(REPORT_DIR)/power
@@ -38,8 +39,8 @@ report_verdict = grep -E '^(PASS|FAIL) ' $(1) || { tail -n 20 $(1); echo "no ver
 open_script = openroad -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
   || { grep -E '^FAIL |rror' $(2) || tail -n 20 $(2); echo "failed: $(1), see $(2)"; exit 1; }
 
-.PHONY: reports vt-mix utilization clock-layer-report clock-tree-report eol-report idle-power scan-shift handoff signoff \
-  clean-reports
+.PHONY: reports vt-mix utilization clock-layer-report clock-tree-report eol-report idle-power scan-shift handoff-views \
+  signoff clean-reports
 reports: vt-mix utilization clock-layer-report clock-tree-report eol-report idle-power scan-shift
 
 # Threshold-voltage mix of the final layout
@@ -215,7 +216,7 @@ HANDOFF_CHECKS := $(addprefix $(HANDOFF_CHECK_DIR)/,gds.pass lef.pass liberty_ss
 SIGNAL_TOP_LAYER := M7
 SUPPLY_PIN_LAYER := M9
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
+handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
 
 $(HANDOFF_DIR)/$(DESIGN).gds: $(REPORT_GDS)
 	@mkdir -p $(@D)
@@ -356,15 +357,17 @@ $(HANDOFF_CHECK_DIR)/sdc_%.pass: $(HANDOFF_DIR)/$(DESIGN).%.sdc $(HANDOFF_DIR)/$
 	touch $@
 
 # Sign-off
-# Every level is rebuilt as its inputs require, from synthesis to the GDS
-# after the ECO. The sign-off command and the reports all run, and the target
-# fails if any of them fails. The sign-off line must not share a line with
-# $(MAKE), which make runs even under -n.
-signoff: final
+# Release 1.0 is rebuilt as its inputs require, from synthesis to the GDS,
+# and then the ECO of release 1.1 on it. The sign-off command runs on both
+# configurations, one after the other, and the reports and hand-off views on
+# both layouts. The target fails if any of them fails. A sign-off line must
+# not share a line with $(MAKE), which make runs even under -n.
+signoff: final eco
 	@mkdir -p $(REPORT_DIR)
 	@rm -f $(REPORT_DIR)/signoff.failed
 	signoff run $(SIGNOFF_CONFIG) || touch $(REPORT_DIR)/signoff.failed
-	$(MAKE) --no-print-directory -k reports handoff
+	signoff run $(ECO_SIGNOFF_CONFIG) || touch $(REPORT_DIR)/signoff.failed
+	$(MAKE) --no-print-directory -k reports eco-reports handoff handoff-1.0
 	@test ! -e $(REPORT_DIR)/signoff.failed || { echo "signoff run failed"; exit 1; }
 
 clean-reports:
