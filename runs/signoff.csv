@@ -19,3 +19,23 @@ qpx_engine,setup_slack_ns,0.098622
 qpx_engine,synth_cells,47660
 qpx_engine,timed_endpoints,70372
 qpx_engine,wire_length_um,817455
+qpx_engine_eco1,bench_alt_bank_rate_pct,100
+qpx_engine_eco1,bench_full_end_ns,17077
+qpx_engine_eco1,bench_full_start_ns,14975
+qpx_engine_eco1,bench_idle_end_ns,19213
+qpx_engine_eco1,bench_idle_start_ns,17114
+qpx_engine_eco1,bench_latency_cycles,7
+qpx_engine_eco1,bench_same_bank_burst,14
+qpx_engine_eco1,cell_area_um2,11601.9
+qpx_engine_eco1,core_area_um2,39436.1
+qpx_engine_eco1,die_area_um2,40301.3
+qpx_engine_eco1,excepted_endpoints,4720
+qpx_engine_eco1,exceptions,18
+qpx_engine_eco1,hold_slack_ns,0.007637
+qpx_engine_eco1,max_delays_ns,1.176
+qpx_engine_eco1,period_ns,1.176
+qpx_engine_eco1,power_mw,93.9997
+qpx_engine_eco1,setup_slack_ns,0.098622
+qpx_engine_eco1,synth_cells,47490
+qpx_engine_eco1,timed_endpoints,70372
+qpx_engine_eco1,wire_length_um,817517
