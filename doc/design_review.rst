@@ -296,3 +296,52 @@ to.
        activity, and the testbench counts the clock edges at the memories.
      - every bench run; control mutants 20 of 20
 
+
+Review of release 1.0, and the change of release 1.1
+----------------------------------------------------
+
+Release 1.0 was read again after its release, and a change request came
+with it. The change sends the reserved opcode 0x15 to the slow path
+(specification, *Release 1.1*). It moves one code from one existing class
+to another in the RD decode and adds no state, stage, port, register or
+memory access, so it does not touch the architecture and the plan was not
+reviewed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The README said that a tag marks the release commit, but a fresh
+       clone has no tag.
+     - minor
+     - The README and the release records name each release's commit and
+       claim no tag.
+     - README, *Releases*
+   * - V2
+     - The block overview of the specification gave the planned size as
+       placed cells, while its *Size* section and the limits count
+       synthesized cells.
+     - minor
+     - The overview now says synthesized cells.
+     - specification, *Block overview*
+   * - V3
+     - A clean checkout of the release commit, built without the locked
+       files, was to be shown to give the release figures again.
+     - none
+     - It did, with exit 0 and SIGNOFF PASS, so nothing was changed.
+     - run r15 repeats it for release 1.1
+   * - V4
+     - Opcode 0x15 is reserved in the reliable-connection transport, yet
+       release 1.0 translated it as a step-1 request and let it move
+       ``S.epsn`` and ``T.npsn``.
+     - moderate
+     - It takes the slow path in release 1.1, by an ECO on the routed
+       release 1.0 layout.
+     - ``reserved_opcode`` and the random runs of the patched testbench;
+       sign-off of release 1.1 (runs r14 and r15)

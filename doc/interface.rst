@@ -232,16 +232,21 @@ Opcode classes, for ``opcode[7:5]`` = 000 and ``op = opcode[4:0]``:
 
    * - ``op``
      - Class
-   * - 0x00 to 0x0B, 0x13 to 0x17
+   * - 0x00 to 0x0B, 0x13, 0x14, 0x16, 0x17
      - request, step 1
    * - 0x0C
      - RDMA READ request, step from the length
    * - 0x0D to 0x12
      - response (RDMA READ responses, ACK, atomic ACK)
-   * - 0x18 to 0x1F
+   * - 0x15, 0x18 to 0x1F
      - other: slow path
 
 Any opcode with ``opcode[7:5]`` other than 000 also takes the slow path.
+Code 0x15 is
+reserved in the reliable-connection transport (InfiniBand Architecture
+Specification, Volume 1, *Transport Layer*, base transport header OpCode
+field). Release 1.0 translated it as a step-1 request, and release 1.1 sends
+it to the slow path.
 
 Context of a pair
 -----------------

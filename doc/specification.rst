@@ -35,7 +35,7 @@ Block overview
    * - Memories
      - eight ``fakeram_256x128`` (four a slice)
    * - Planned size
-     - about 47,000 placed standard cells
+     - about 47,000 synthesized standard cells
    * - Modes
      - ``func`` and ``shift`` (scan shift, both clocks at 100 MHz)
 
@@ -569,3 +569,27 @@ At depth 9 the placed block has 65,434 cells, taps excluded (run r09). The
 difference is about 11,000 buffers and inverters from the placement repair
 (slew, the fan-out of the wide selects and the scan enable tree), some 1,400
 port buffers and the scan tie cells.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one functional change, built as an ECO on
+the routed release 1.0 layout. Reliable-connection opcode 0x15 is reserved,
+so a descriptor that carries it now takes the slow path like 0x18 to 0x1F
+(interface document, *Descriptor format*). Release 1.0 had put it among the
+step-1 requests, where it was rewritten and advanced ``S.epsn`` and
+``T.npsn`` when in sequence.
+
+The class is decided in RD. ``rd_request`` now leaves out code 0x15, so such
+a descriptor reaches MOD as neither a request nor a response. It is
+therefore not translated, gets status 3 from the slow-path rule and writes
+no pair. No state, stage, port, register or memory access is added, and the
+latency, throughput and forwarding rules above are unchanged. The frozen RTL
+stays as it is, and the change is a patch that the build applies to a copy.
+
+In the layout each slice gets three gates in front of the D pin of
+``sel_request``. A NOR3 and a NAND3 beside the ``rd_desc`` opcode flops
+decode code 0x15 from their inverted outputs, and an AND2 beside
+``sel_request`` clears the old request term with it. That path had about
+800 ps of setup slack at SS before the change and keeps about 760 ps (run
+r14), so it sets no new limit.
