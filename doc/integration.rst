@@ -12,6 +12,25 @@ the west and east edges beside it.
 Figures marked with a run come from the routed layout of that run, and the
 last section names the command that writes each of them.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with six gates added inside the block, which send
+the reserved opcode 0x15 to the slow path (specification, *Release 1.1*).
+The chip top sees no pin change. The outline, every pin's shape, layer and
+order, the power grid, the clock tree and every cell of release 1.0 stay
+where they were, which sign-off's frozen check holds against the release 1.0
+layout (run r14). The figures below are those of release 1.0, and they
+stand for release 1.1 unless a run of release 1.1 is named.
+
+The netlist, the SPEF, the GDS and the two timing views change, so a top
+that was built with release 1.0 must take the views of release 1.1 from
+``make handoff``. The views of release 1.0 are still built by ``make
+handoff-1.0``. The change touches one internal path of each slice, which
+keeps about 760 ps of setup slack at SS, so the port timing stays that of
+release 1.0. Flat timing of the two routed netlists gives every port's
+setup and hold slack within 0.8 ps of each other at SS and FF (run r15).
+
 Pins
 ----
 
@@ -400,9 +419,10 @@ does not depend on it, since every port has a register next to its pin.
 Hand-off views
 --------------
 
-``make handoff`` writes the views under ``build/handoff`` and checks each one
-against the layout it came from. A check runs after its view is written, and
-a failed check leaves the view in place.
+``make handoff`` writes the views of release 1.1 under ``build/handoff``,
+and ``make handoff-1.0`` those of release 1.0 under ``build/handoff_1.0``.
+Each view is checked against the layout it came from. A check runs after its
+view is written, and a failed check leaves the view in place.
 
 .. list-table:: Views and their checks (run r11)
    :header-rows: 1
