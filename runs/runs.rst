@@ -140,3 +140,33 @@ stage.
      - 0
      - 11,601
      - r12_clean_signoff.rst
+   * - r13
+     - before 17999d9, ECO on the r12 layout
+     - frozen check of the first ECO layout
+     - not run
+     - not run
+     - not run
+     - not reported
+     - 0 (router)
+     - not run
+     - r13_eco_first_layout.rst
+   * - r14
+     - 17999d9, ECO on the r12 layout
+     - sign-off of release 1.1, both modes
+     - +98.6
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 11,602
+     - r14_eco_signoff.rst
+   * - r15
+     - 4788b82, clean checkout
+     - ``make signoff``: both releases, sign-off, reports, hand-off views
+     - +98.6
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 11,602
+     - release_1.1.rst
