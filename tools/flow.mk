@@ -11,9 +11,10 @@ EQUIVALENCE_PASSES = $(EQCHECK_DIR)/synth/pass $(EQCHECK_DIR)/place/pass $(EQCHE
 EQCHECK_WALL ?= 3600
 
 # The flow runs on laypnr and takes the synthesized netlist as it is. The
-# routing hook takes its per-net layer ranges from net_layers.tcl.
+# routing hook takes its per-net layer ranges from net_layers.tcl, and the
+# release 1.2 hooks their repair options from repair_options.tcl.
 FLOW_TOOL_VARIABLES = OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) \
-  NET_LAYERS_TCL=$(CURDIR)/tools/net_layers.tcl
+  NET_LAYERS_TCL=$(CURDIR)/tools/net_layers.tcl REPAIR_OPTIONS_TCL=$(CURDIR)/tools/repair_options.tcl
 
 # $(call layout_script,SCRIPT,LOG): a Tcl script in laypnr, its output in LOG
 layout_script = $(LAYPNR) -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
