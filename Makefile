@@ -261,9 +261,10 @@ equivalence: $(EQUIVALENCE_PASSES)
 # Each step runs even when an earlier one failed, and the summary line counts
 # them. Sign-off checks the lock, the testbench, coverage and mutants on the
 # RTL, and the placed block's constraints and taps (--early). The ECO's
-# patched copy of the RTL and testbench gets the same checks of its own.
+# patched copy of the RTL and testbench gets the same checks of its own, and
+# release 1.2 the same flow checks and proofs as release 1.0.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-CI_STEPS := signoff-rtl flow-ci equivalence signoff-early xcheck eco-signoff-rtl
+CI_STEPS := signoff-rtl flow-ci equivalence signoff-early xcheck eco-signoff-rtl release-1.2-ci release-1.2-equivalence
 
 ci:
 	@passed=0; failed=0; \
@@ -289,6 +290,9 @@ include scripts/reports.mk
 
 # Functional ECOs on the released layout
 include eco/eco.mk
+
+# Release 1.2, a new layout of the release 1.1 function
+include flow_1.2/release.mk
 
 # Layout picture for the README, committed under runs/
 picture: $(BUILD)/final/$(DESIGN).def scripts/layout_picture.tcl

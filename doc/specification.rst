@@ -593,3 +593,108 @@ decode code 0x15 from their inverted outputs, and an AND2 beside
 ``sel_request`` clears the old request term with it. That path had about
 800 ps of setup slack at SS before the change and keeps about 760 ps (run
 r14), so it sets no new limit.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of the release 1.1 function. The netlist comes
+from the same synthesis of the same patched RTL, and the outline, the pins
+and their order, the ports and the memories stay where release 1.1 has them,
+so the chip top takes the block as a drop-in. Only the cells after synthesis,
+the clock tree and the wires are new. The flow lives in ``flow_1.2``, whose
+configuration includes release 1.0's and whose hooks run release 1.0's hooks
+with the changes below.
+
+Plan
+~~~~
+
+The power report of release 1.1 by kind of cell (the idle-power report's
+netlist, parasitics and windows at TT, run r15, ``make power-groups``) shows
+where the standard-cell power and area go. Leakage is 0.12 of 34.7 mW at TT,
+so higher-Vt cells pay back mostly through lower pin loads and internal
+power, not leakage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Area (um2)
+     - Full load (mW)
+     - Idle (mW)
+   * - Registers
+     - 15,757
+     - 5,743.7
+     - 10.363 (29.9%)
+     - 1.007 (26.2%)
+   * - Clock gates
+     - 2,430
+     - 710.2
+     - 2.859 (8.2%)
+     - 0.427 (11.1%)
+   * - Tree buffers
+     - 610
+     - 114.9
+     - 6.303 (18.2%)
+     - 2.329 (60.5%)
+   * - Hold buffers
+     - 4,338
+     - 362.1
+     - 0.740 (2.1%)
+     - 0.001
+   * - Port buffers
+     - 1,306
+     - 104.4
+     - 0.435 (1.3%)
+     - 0.000
+   * - Repair buffers
+     - 15,771
+     - 1,291.4
+     - 9.718 (28.0%)
+     - 0.033 (0.9%)
+   * - Logic
+     - 28,920
+     - 3,275.3
+     - 4.273 (12.3%)
+     - 0.052 (1.4%)
+   * - Standard cells
+     - 69,132
+     - 11,601.9
+     - 34.691
+     - 3.849
+
+Of the full-load power, 17.3 mW is internal, 17.3 mW is switching and
+0.12 mW leakage. The 4,338 hold buffers sit on four kinds of path: scan links
+between two leaf gates (1,392 buffers), input ports behind their budget of
+0 ps at the mean clock arrival (1,507), short functional paths into a D pin
+(about 1,050) and memory inputs (86). The changes, one for each source:
+
+- **Hold buffers.** We fix hold at its cause before any buffer. The scan
+  chains are stitched again after the tree, in an order that walks the tree,
+  so that neighbours in a chain share a leaf gate or hang from the same
+  buffer and see little of the derates. Hold is repaired behind the tree and
+  on the global routes only where it misses, and the 8 ps margin is kept on
+  the routed wires, where release 1.0 had padded paths on placement
+  estimates that the routed wires met anyway. The hold repair may use the
+  kit's delay cells (HB1xp67 to HB4xp67), one of which replaces a chain of
+  two or three BUFx2. RVT flops add about 4 ps of hold at FF to every path.
+- **Registers.** The flops become RVT (same footprint). On the release 1.1
+  layout this saves 0.55 mW at full load and costs the worst setup path about
+  49 ps at SS, out of its 98.6 ps.
+- **Repair buffers and logic.** After global routing, the spare setup slack
+  beyond 25 ps goes to power recovery (smaller and higher-Vt cells, fewer
+  buffers). The repair on the routed wires mends what this leaves.
+- **Clock gates.** The leaf gates stay ICGx3 for the slew into their flops,
+  in RVT, with 3.5% less clock-pin load and 3% less internal power.
+- **Tree buffers.** The tree keeps its structure, its trunk layers and its
+  skew bound. Its buffers move from SLVT to LVT, to lower their internal
+  power and the load on their drivers.
+
+The uncertainty, the derates, the port budgets and the slew limits stay as
+locked, and no path or check is excepted for power. The targets, against
+release 1.1's release run, are at least 10% less standard-cell power at full
+load and at idle on the same workload, idle at most 15% of full load with at
+least 90% of flops gated, sign-off power below 93.9997 mW, cell area at most
+11,253.8 um2, at most 2,169 hold buffers, every timing target met in both
+modes at SS, TT and FF with hold at FF at least +7.6 ps, and SLVT at most
+32%.

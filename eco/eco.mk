@@ -5,7 +5,7 @@
 #   make eco-compare       the gate-level comparison with the release 1.0 netlist
 #   make eco-signoff-rtl   lock, design, testbench, coverage and mutants of the patched copy
 #   make eco-reports       the project's reports on the ECO's layout
-#   make handoff           the hand-off views of release 1.1, the ECO's layout
+#   make handoff-1.1       the hand-off views of release 1.1, the ECO's layout
 #   make handoff-1.0       the hand-off views of release 1.0
 #
 # The frozen RTL, testbench and scripts are never edited. The patches of the
@@ -27,7 +27,7 @@ ECO_FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/$(DESIGN)/$(ECO_NAME)
 ECO_FINAL_DIR := $(ECO_BUILD)/final
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco1.toml
 
-.PHONY: eco eco-source eco-synth eco-equivalence eco-compare eco-signoff-rtl eco-reports handoff handoff-1.0
+.PHONY: eco eco-source eco-synth eco-equivalence eco-compare eco-signoff-rtl eco-reports handoff-1.1 handoff-1.0
 
 # Patched copy
 # The copy holds the RTL, the testbench and the design description, whose
@@ -124,8 +124,8 @@ ECO_REPORT_INPUTS = REPORT_DIR=$(ECO_BUILD)/reports REPORT_DEF=$(ECO_FINAL_DIR)/
 eco-reports: eco
 	$(MAKE) --no-print-directory reports $(ECO_REPORT_INPUTS)
 
-handoff: eco
-	$(MAKE) --no-print-directory handoff-views $(ECO_REPORT_INPUTS) HANDOFF_DIR=$(BUILD)/handoff
+handoff-1.1: eco
+	$(MAKE) --no-print-directory handoff-views $(ECO_REPORT_INPUTS) HANDOFF_DIR=$(BUILD)/handoff_1.1
 
 handoff-1.0: final
 	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(BUILD)/handoff_1.0

@@ -39,7 +39,8 @@ report_verdict = grep -E '^(PASS|FAIL) ' $(1) || { tail -n 20 $(1); echo "no ver
 open_script = openroad -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
   || { grep -E '^FAIL |rror' $(2) || tail -n 20 $(2); echo "failed: $(1), see $(2)"; exit 1; }
 
-.PHONY: reports vt-mix utilization clock-layer-report clock-tree-report eol-report idle-power scan-shift handoff-views \
+.PHONY: reports vt-mix utilization clock-layer-report clock-tree-report eol-report idle-power power-groups scan-shift \
+  handoff-views \
   signoff clean-reports
 reports: vt-mix utilization clock-layer-report clock-tree-report eol-report idle-power scan-shift
 
@@ -94,22 +95,38 @@ $(REPORT_DIR)/clock_layers.pass: $(REPORT_DEF) $(REPORT_GUIDES) $(GRADE_MK) scri
 	touch $@
 
 # Clock tree of the final layout at each corner: latency, skew, port skew,
-# the memories against the flops, slew and the cells of the tree
-clock-tree-report: $(REPORT_DIR)/clock_tree_slow.pass $(REPORT_DIR)/clock_tree_fast.pass
+# the memories against the flops, slew and the cells of the tree. Each mode
+# at each corner runs in a session of its own, and scan shift adds the skew
+# of every link of the chains and the worst hold into a scan input.
+clock-tree-report: $(REPORT_DIR)/clock_tree_slow.pass $(REPORT_DIR)/clock_tree_fast.pass \
+  $(REPORT_DIR)/clock_tree_shift_slow.pass $(REPORT_DIR)/clock_tree_shift_fast.pass
 
-$(REPORT_DIR)/clock_tree_slow.pass: TREE_LIBS = $(SLOW_LIB_FILES)
-$(REPORT_DIR)/clock_tree_slow.pass: TREE_SPEF = $(REPORT_SPEF_SLOW)
-$(REPORT_DIR)/clock_tree_fast.pass: TREE_LIBS = $(FAST_LIB_FILES)
-$(REPORT_DIR)/clock_tree_fast.pass: TREE_SPEF = $(REPORT_SPEF_FAST)
+$(REPORT_DIR)/clock_tree_slow.pass $(REPORT_DIR)/clock_tree_shift_slow.pass: TREE_LIBS = $(SLOW_LIB_FILES)
+$(REPORT_DIR)/clock_tree_slow.pass $(REPORT_DIR)/clock_tree_shift_slow.pass: TREE_SPEF = $(REPORT_SPEF_SLOW)
+$(REPORT_DIR)/clock_tree_fast.pass $(REPORT_DIR)/clock_tree_shift_fast.pass: TREE_LIBS = $(FAST_LIB_FILES)
+$(REPORT_DIR)/clock_tree_fast.pass $(REPORT_DIR)/clock_tree_shift_fast.pass: TREE_SPEF = $(REPORT_SPEF_FAST)
 
 $(REPORT_DIR)/clock_tree_%.pass: $(REPORT_DEF) $(REPORT_SPEF_SLOW) $(REPORT_SPEF_FAST) $(FUNC_SDC) $(GRADE_TCL) \
   scripts/report_clock_tree.tcl
 	@mkdir -p $(@D)
 	@rm -f $@
-	env TREE_LIBS="$(TREE_LIBS)" TREE_LEFS="$(REPORT_LEFS)" TREE_DB=$(REPORT_DEF) TREE_SPEF=$(TREE_SPEF) \
+	env TREE_MODE=func TREE_LIBS="$(TREE_LIBS)" TREE_LEFS="$(REPORT_LEFS)" TREE_DB=$(REPORT_DEF) TREE_SPEF=$(TREE_SPEF) \
 	  TREE_SDC=$(FUNC_SDC) TREE_RC=$(PLATFORM_DIR)/setRC.tcl \
 	  $(call layout_script,scripts/report_clock_tree.tcl,$(REPORT_DIR)/clock_tree_$*.rpt)
 	@$(call report_verdict,$(REPORT_DIR)/clock_tree_$*.rpt)
+	touch $@
+
+# The functional constraints give the port-skew bar in shift mode as well.
+# make takes this rule over the one above for the shift targets, because its
+# stem is the shorter.
+$(REPORT_DIR)/clock_tree_shift_%.pass: $(REPORT_DEF) $(REPORT_SPEF_SLOW) $(REPORT_SPEF_FAST) $(REPORT_CHAINS) $(FUNC_SDC) \
+  $(SHIFT_SDC) $(GRADE_TCL) scripts/report_clock_tree.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	env TREE_MODE=shift TREE_LIBS="$(TREE_LIBS)" TREE_LEFS="$(REPORT_LEFS)" TREE_DB=$(REPORT_DEF) TREE_SPEF=$(TREE_SPEF) \
+	  TREE_SDC=$(SHIFT_SDC) TREE_FUNC_SDC=$(FUNC_SDC) TREE_CHAINS=$(REPORT_CHAINS) TREE_RC=$(PLATFORM_DIR)/setRC.tcl \
+	  $(call layout_script,scripts/report_clock_tree.tcl,$(REPORT_DIR)/clock_tree_shift_$*.rpt)
+	@$(call report_verdict,$(REPORT_DIR)/clock_tree_shift_$*.rpt)
 	touch $@
 
 # End-of-life timing, each mode at each corner in a session of its own
@@ -174,7 +191,7 @@ $(POWER_DIR)/%.saif: $(POWER_DIR)/%.nets.saif $(POWER_DIR)/windows.txt scripts/s
 	mv $@.tmp $@
 
 $(REPORT_DIR)/idle_power.pass: $(POWER_DIR)/full.saif $(POWER_DIR)/idle.saif $(REPORT_SPEF_SLOW) $(FUNC_SDC) \
-  $(GRADE_TCL) scripts/idle_power.tcl
+  $(GRADE_TCL) scripts/idle_power.tcl scripts/power_design.tcl
 	@rm -f $@
 	POWER_LEFS="$(REPORT_LEFS)" POWER_LIBS="$(TYPICAL_LIB_FILES)" POWER_NETLIST=$(REPORT_NETLIST) \
 	  POWER_SPEF=$(REPORT_SPEF_SLOW) POWER_SDC=$(FUNC_SDC) POWER_SCOPE=qpx_tb/dut POWER_WORK=$(POWER_DIR) \
@@ -182,6 +199,25 @@ $(REPORT_DIR)/idle_power.pass: $(POWER_DIR)/full.saif $(POWER_DIR)/idle.saif $(R
 	  POWER_IDLE_MAX_PCT=$(IDLE_MAX_PCT) POWER_GATED_MIN_PCT=$(GATED_MIN_PCT) \
 	  $(call open_script,scripts/idle_power.tcl,$(REPORT_DIR)/idle_power.rpt)
 	@$(call report_verdict,$(REPORT_DIR)/idle_power.rpt)
+	touch $@
+
+# Power by kind of cell
+# The idle-power report's netlist, parasitics and windows, with the power of
+# each kind of cell and the hold buffers counted. HOLD_BUFFER_MAX, when set,
+# is the bar that the count must meet.
+HOLD_BUFFER_MAX ?=
+
+power-groups: $(REPORT_DIR)/power_groups.pass
+
+$(REPORT_DIR)/power_groups.pass: $(POWER_DIR)/full.saif $(POWER_DIR)/idle.saif $(REPORT_SPEF_SLOW) $(FUNC_SDC) \
+  $(GRADE_TCL) scripts/power_groups.tcl scripts/power_design.tcl
+	@rm -f $@
+	POWER_LEFS="$(REPORT_LEFS)" POWER_LIBS="$(TYPICAL_LIB_FILES)" POWER_NETLIST=$(REPORT_NETLIST) \
+	  POWER_SPEF=$(REPORT_SPEF_SLOW) POWER_SDC=$(FUNC_SDC) POWER_SCOPE=qpx_tb/dut \
+	  POWER_FULL_SAIF=$(POWER_DIR)/full.saif POWER_IDLE_SAIF=$(POWER_DIR)/idle.saif POWER_MIN_ANNOTATED_PCT=95 \
+	  REPORT_HOLD_BUFFER_MAX=$(HOLD_BUFFER_MAX) \
+	  $(call open_script,scripts/power_groups.tcl,$(REPORT_DIR)/power_groups.rpt)
+	@$(call report_verdict,$(REPORT_DIR)/power_groups.rpt)
 	touch $@
 
 # Scan shift
@@ -357,17 +393,21 @@ $(HANDOFF_CHECK_DIR)/sdc_%.pass: $(HANDOFF_DIR)/$(DESIGN).%.sdc $(HANDOFF_DIR)/$
 	touch $@
 
 # Sign-off
-# Release 1.0 is rebuilt as its inputs require, from synthesis to the GDS,
-# and then the ECO of release 1.1 on it. The sign-off command runs on both
-# configurations, one after the other, and the reports and hand-off views on
-# both layouts. The target fails if any of them fails. A sign-off line must
-# not share a line with $(MAKE), which make runs even under -n.
-signoff: final eco
+# Release 1.0 and release 1.2 are rebuilt side by side as their inputs
+# require, from synthesis to the GDS, and then the ECO of release 1.1 on
+# release 1.0. The sign-off command runs on the three configurations, one
+# after the other, and the reports and hand-off views on the three layouts.
+# The target fails if any of them fails. A sign-off line must not share a
+# line with $(MAKE), which make runs even under -n.
+signoff:
+	$(MAKE) --no-print-directory -j2 final release-1.2
+	$(MAKE) --no-print-directory eco
 	@mkdir -p $(REPORT_DIR)
 	@rm -f $(REPORT_DIR)/signoff.failed
 	signoff run $(SIGNOFF_CONFIG) || touch $(REPORT_DIR)/signoff.failed
 	signoff run $(ECO_SIGNOFF_CONFIG) || touch $(REPORT_DIR)/signoff.failed
-	$(MAKE) --no-print-directory -k reports eco-reports handoff handoff-1.0
+	signoff run $(R12_SIGNOFF_CONFIG) || touch $(REPORT_DIR)/signoff.failed
+	$(MAKE) --no-print-directory -k reports eco-reports release-1.2-reports handoff handoff-1.1 handoff-1.0
 	@test ! -e $(REPORT_DIR)/signoff.failed || { echo "signoff run failed"; exit 1; }
 
 clean-reports:
