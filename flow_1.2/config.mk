@@ -39,9 +39,12 @@ export POST_GLOBAL_ROUTE_TCL = $(QPX_RELEASE_DIR)/route_check.tcl
 export RECOVER_SETUP_MARGIN = 12
 
 # Repair on the routed database
-# The hold margin is release 1.0's, and the delay cells are freed here. A
-# second round recovers power on the extracted wires down to 20 ps of setup
-# slack, which leaves room for sign-off's own extraction.
+# The delay cells are freed here. A second round recovers power on the
+# extracted wires down to 20 ps of setup slack, which leaves room for
+# sign-off's own extraction, and then repairs hold. With release 1.0's hold
+# margin of 8 ps, the end-of-life report read 5.9 ps at FF in scan shift in
+# a trial, since the wires of the new cells are routed after the repair, so
+# the margin is 12 ps.
 export PRE_FILLCELL_TCL = $(QPX_RELEASE_DIR)/eco.tcl
-export ECO_HOLD_MARGIN = 8
+export ECO_HOLD_MARGIN = 12
 export ECO_RECOVER_SETUP_MARGIN = 20

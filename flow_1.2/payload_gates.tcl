@@ -69,6 +69,7 @@ proc centre {insts} {
   list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
 }
 
+# A cell never shares its name with a net, which the netlist readers refuse
 proc new_cell {master name insts} {
   set inst [odb::dbInst_create [ord::get_db_block] $master $name]
   $inst setLocation {*}[centre $insts]
@@ -136,11 +137,11 @@ foreach slice {0 1} {
     # Head: a descriptor at the input or in the spare entry, valid | spare_valid
     if {[llength $head]} {
       set prefix payload_gate_${slice}_${link}_head
-      set inverter [new_cell $inverter_master ${prefix}_valid_n $head]
+      set inverter [new_cell $inverter_master ${prefix}_inverter $head]
       set valid_n [odb::dbNet_create $block ${prefix}_valid_n]
       [$inverter findITerm A] connect $valid
       [$inverter findITerm Y] connect $valid_n
-      set nand [new_cell $nand_master ${prefix}_enable $head]
+      set nand [new_cell $nand_master ${prefix}_nand $head]
       set enable [odb::dbNet_create $block ${prefix}_enable]
       [$nand findITerm A] connect $valid_n
       [$nand findITerm B] connect [[$spare_valid findITerm QN] getNet]

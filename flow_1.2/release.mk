@@ -34,7 +34,7 @@ R12_REPORT_INPUTS = REPORT_CHAINS=$(R12_CHAINS) HOLD_BUFFER_MAX=$(R12_HOLD_BUFFE
 # Half of release 1.0's 4,338 hold buffers
 R12_HOLD_BUFFER_MAX := 2169
 
-.PHONY: release-1.2 release-1.2-ci release-1.2-equivalence release-1.2-reports
+.PHONY: release-1.2 release-1.2-ci release-1.2-equivalence release-1.2-reports picture-1.2
 
 release-1.2: $(ECO_SOURCE)/design.json
 	$(R12_MAKE) final
@@ -50,3 +50,10 @@ release-1.2-reports: release-1.2
 
 handoff: release-1.2
 	$(R12_MAKE) handoff-views $(R12_REPORT_INPUTS) HANDOFF_DIR=$(BUILD)/handoff
+
+# Layout picture of release 1.2, committed under runs/ beside release 1.0's
+picture-1.2: release-1.2 scripts/layout_picture.tcl
+	rm -f runs/layout_1.2.png
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(R12_BUILD)/final/$(DESIGN).def PICTURE_PNG=runs/layout_1.2.png \
+	  openroad -gui -no_init scripts/layout_picture.tcl > $(R12_BUILD)/picture.log 2>&1
+	@test -s runs/layout_1.2.png
