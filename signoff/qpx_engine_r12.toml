@@ -42,3 +42,10 @@ min = 0.0076
 [[goal]]
 figure = "hold_slack_shift_FF_ns"
 min = 0.0076
+
+# The standard cells' share of the sign-off power, 90% of release 1.1's
+# 93.9997 less its 59.5947 mW of memories
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 30.96
