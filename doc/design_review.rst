@@ -345,3 +345,92 @@ reviewed again.
        release 1.0 layout.
      - ``reserved_opcode`` and the random runs of the patched testbench;
        sign-off of release 1.1 (runs r14 and r15)
+
+Review of release 1.1, and the plan of release 1.2
+--------------------------------------------------
+
+Release 1.1 was read again after its release (S1 to S3). Release 1.2 lays the
+release 1.1 function out again for power and area (specification, *Release
+1.2*), and its plan was read against the requirements before the committed
+flow was built, by a reviewer who had no part in it (W1 to W5). The plan
+then gained gates for the free-running ingress payloads, which change the
+clock structure, and that change was reviewed on its own (P rows).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The ECO script, the RTL patch, the model patches, the frozen table
+       and its goals, the README and the release 1.1 record were read.
+     - none
+     - Nothing to fix.
+     - run r14, release run of release 1.1
+   * - S2
+     - Only 280 of the 418 design-rule windows of the shipping layout had
+       ever been drawn, while a block is handed off with the deck run over
+       the whole die.
+     - moderate
+     - Further draws of the drc check with their own seeds on the layouts
+       of release 1.1 and release 1.2, and ``scripts/drc_coverage.py``,
+       which lists the draw that first covered each window and fails on
+       any window not drawn.
+     - runs/drc_coverage_1.1.rst, runs/drc_coverage_1.2.rst
+   * - S3
+     - The clock-tree report covered the functional mode alone, while the
+       worst hold paths of the block are in scan shift.
+     - moderate
+     - The report runs in scan shift too, with the skew of every link of
+       the scan chains.
+     - runs/clock_tree_shift_1.1.rst; ``make clock-tree-report``
+   * - W1
+     - The plan booked the setup cost of RVT flops to the worst path of
+       release 1.1, which starts at the input ``eth_rx1_valid`` and has no
+       launching flop. RVT costs the context loop more: with every flop in
+       RVT, ``wb_roce[10]`` to ``wb_roce[83]`` read 35.5 ps at SS against
+       116.2 ps.
+     - moderate
+     - The recoveries keep 12 ps (global routes) and 20 ps (routed wires)
+       of setup slack, and the routed setup repair mends what falls short.
+       Setup at SS is read at sign-off with the context-loop and port
+       paths.
+     - run r17 (setup at SS)
+   * - W2
+     - The changes of the plan brought idle to about 3.47 mW, short of the
+       3.464 mW target, and left the full-load cut to the recovery with no
+       estimate.
+     - moderate
+     - The ingress payloads, 800 flops that ran free at idle, get clock
+       gates of their own (trial H). The trials were priced with ``make
+       power-groups``.
+     - runs r16 and r17, idle-power and power-groups reports
+   * - W3
+     - LVT tree buffers raised the slew on a trunk net into 14 gates from
+       69.3 to 77.3 ps at SS, 2.7 ps under the grade's 80 ps, and the
+       routed repair does not repair clock nets.
+     - moderate
+     - The tree stays SLVT. Trial D also showed LVT buffers raising idle
+       power.
+     - run r16 (trial D); clock transition in the end-of-life report of
+       run r17
+   * - W4
+     - The sign-off goal ``power_mw`` below 93.9997 mW passes a saving of
+       0.01 mW, because the figure holds 59.6 mW of memories.
+     - moderate
+     - A second goal holds the standard-cell share of the sign-off power
+       (``power_mw`` less ``macro_power_mw``) to 90% of release 1.1's
+       34.405 mW. The 10% cuts on the report's full-load and idle windows
+       are held by the idle-power report's figures in the record.
+     - release 1.2 configuration, run r17
+   * - W5
+     - The plan said hold is repaired on the global routes, while the flow
+       leaves the global-route repair out.
+     - minor
+     - The specification's outcome states the flow as built: hold repaired
+       behind the tree where it misses, and on the routed wires to 12 ps.
+     - specification, *Release 1.2*

@@ -12,6 +12,8 @@
 # kept its value.
 set db [ord::get_db]
 set block [ord::get_db_block]
+# The gates are made as synthesis makes its leaf gates, and the leaf-gate
+# swap of the tree set-up that follows makes them ICGx3 with the others.
 set ::payload_gate_master [$db findMaster ICGx1_ASAP7_75t_R]
 set inverter_master [$db findMaster INVx1_ASAP7_75t_R]
 set nand_master [$db findMaster NAND2x1_ASAP7_75t_R]

@@ -39,3 +39,23 @@ qpx_engine_eco1,setup_slack_ns,0.098622
 qpx_engine_eco1,synth_cells,47490
 qpx_engine_eco1,timed_endpoints,70372
 qpx_engine_eco1,wire_length_um,817517
+qpx_engine_r12,bench_alt_bank_rate_pct,100
+qpx_engine_r12,bench_full_end_ns,17077
+qpx_engine_r12,bench_full_start_ns,14975
+qpx_engine_r12,bench_idle_end_ns,19213
+qpx_engine_r12,bench_idle_start_ns,17114
+qpx_engine_r12,bench_latency_cycles,7
+qpx_engine_r12,bench_same_bank_burst,14
+qpx_engine_r12,cell_area_um2,11198.4
+qpx_engine_r12,core_area_um2,39436.1
+qpx_engine_r12,die_area_um2,40301.3
+qpx_engine_r12,excepted_endpoints,4790
+qpx_engine_r12,exceptions,18
+qpx_engine_r12,hold_slack_ns,0.008283
+qpx_engine_r12,max_delays_ns,1.176
+qpx_engine_r12,period_ns,1.176
+qpx_engine_r12,power_mw,89.944
+qpx_engine_r12,setup_slack_ns,0.043386
+qpx_engine_r12,synth_cells,47490
+qpx_engine_r12,timed_endpoints,70498
+qpx_engine_r12,wire_length_um,684657

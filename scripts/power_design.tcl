@@ -11,6 +11,16 @@ link_design qpx_engine
 
 set ::clock_tree_built 1
 read_spef $env(POWER_SPEF)
+
+# A driver whose net the parasitics cover only in part is priced without its
+# wire, as happens when a cell and a net share a name
+sta::with_output_to_variable annotation { report_parasitic_annotation }
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  error "unparsed parasitic annotation: $annotation"
+}
+if {$partial > 0} {
+  error "$partial drivers have partial parasitics in $env(POWER_SPEF)"
+}
 read_sdc $env(POWER_SDC)
 set_propagated_clock [all_clocks]
 
