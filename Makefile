@@ -294,6 +294,9 @@ include eco/eco.mk
 # Release 1.2, a new layout of the release 1.1 function
 include flow_1.2/release.mk
 
+# Die windows that the sign-off design-rule draws covered
+include scripts/drc_coverage.mk
+
 # Layout picture for the README, committed under runs/
 picture: $(BUILD)/final/$(DESIGN).def scripts/layout_picture.tcl
 	rm -f runs/layout.png

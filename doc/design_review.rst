@@ -434,3 +434,36 @@ clock structure, and that change was reviewed on its own (P rows).
      - The specification's outcome states the flow as built: hold repaired
        behind the tree where it misses, and on the routed wires to 12 ps.
      - specification, *Release 1.2*
+   * - P1
+     - In trial I the enable's inverter and NAND had the names of their
+       nets, which left both nets without parasitics, and the power reports
+       priced them without wires.
+     - minor
+     - The cells are named apart, and the power reports fail on any
+       driver with partial parasitics.
+     - sign-off parasitics check, run r17
+   * - P2
+     - The 70 payload gates are cells of the layout, not of the RTL behind
+       ``qpx_clock_gate``, so the RTL testbench, coverage and mutants never
+       see them.
+     - moderate
+     - They are stated in the specification with their enables, proved as
+       enables by the equivalence checks, and exercised by the scan shift
+       simulation and the gate-level runs of sign-off. A later RTL release
+       should move them into ``qpx_ingress_buffer``.
+     - sign-off equiv, rtl and gatesim, run r17; open for the RTL
+   * - P3
+     - The hook makes the gates as ICGx1, and only the leaf-gate swap of
+       the tree set-up that follows makes them ICGx3. Reordered, an ICGx1
+       would drive twelve flops.
+     - minor
+     - The hook says so where it makes them. Making them ICGx3 directly
+       would move cells, and was left for a later layout.
+     - clock-tree report, slew lines
+   * - P4
+     - Trial I's idle-power report ended in an error, written while its
+       script was being edited.
+     - minor
+     - The figures come from the report on the release build.
+     - ``make release-1.2-reports``, run r17
+

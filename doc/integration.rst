@@ -12,6 +12,27 @@ the west and east edges beside it.
 Figures marked with a run come from the routed layout of that run, and the
 last section names the command that writes each of them.
 
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of the release 1.1 function, for lower power and
+area (specification, *Release 1.2*). The chip top sees no pin change. The
+outline, the ports, every pin's shape and layer and the pin order are those
+of release 1.1, which sign-off's frozen check holds against the release 1.1
+layout (run r17), and the memories stay in place. The cells behind the pins,
+the clock tree and the wires are new, so the top must take all views of
+release 1.2 from ``make handoff``. Those of release 1.1 come from ``make
+handoff-1.1`` and those of release 1.0 from ``make handoff-1.0``.
+
+For the chip's power budget, sign-off prices release 1.2 at 89.944 mW on the
+workload, of which the memories take 59.449 mW and the standard cells
+30.495 mW, against 93.9997 mW and 34.405 mW for release 1.1 (run r17). The
+idle-power report's windows are in the README. The clock enters at the same
+pin with an insertion of 263.3 ps at SS (release 1.1: 258.9 ps), and the
+port registers sit within 22.8 ps of the mean arrival, inside the 58.8 ps
+that the port budgets allow. Setup at SS is +43.4 ps and hold at FF +8.3 ps
+in the functional mode.
+
 Release 1.1
 -----------
 
@@ -25,7 +46,7 @@ stand for release 1.1 unless a run of release 1.1 is named.
 
 The netlist, the SPEF, the GDS and the two timing views change, so a top
 that was built with release 1.0 must take the views of release 1.1 from
-``make handoff``. The views of release 1.0 are still built by ``make
+``make handoff-1.1``. The views of release 1.0 are still built by ``make
 handoff-1.0``. The change touches one internal path of each slice, which
 keeps about 760 ps of setup slack at SS, so the port timing stays that of
 release 1.0. Flat timing of the two routed netlists gives every port's
@@ -419,8 +440,9 @@ does not depend on it, since every port has a register next to its pin.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.1 under ``build/handoff``,
-and ``make handoff-1.0`` those of release 1.0 under ``build/handoff_1.0``.
+``make handoff`` writes the views of release 1.2 under ``build/handoff``,
+``make handoff-1.1`` those of release 1.1 under ``build/handoff_1.1`` and
+``make handoff-1.0`` those of release 1.0 under ``build/handoff_1.0``.
 Each view is checked against the layout it came from. A check runs after its
 view is written, and a failed check leaves the view in place.
 

@@ -698,3 +698,86 @@ least 90% of flops gated, sign-off power below 93.9997 mW, cell area at most
 11,253.8 um2, at most 2,169 hold buffers, every timing target met in both
 modes at SS, TT and FF with hold at FF at least +7.6 ps, and SLVT at most
 32%.
+
+Outcome
+~~~~~~~
+
+Nine trial layouts (run r16) changed the plan in four places:
+
+- **Tree buffers stay SLVT.** LVT buffers needed 689 of them instead of 591
+  and raised idle power to 4.111 mW (trial D). Every tree level gets the
+  wider spacing that the tree builder gives its upper half instead.
+- **Payload gates.** 955 flops still ran free at idle, 800 of them the head
+  payloads of the four ingress buffers and one spare payload. Synthesis
+  keeps a multiplexer in front of them because their enable comes late from
+  the link's valid input. A hook before the tree gives them 70 clock gates of
+  their own, twelve flops a gate, whose enable covers every cycle in which
+  the payload could load: ``valid | spare_valid`` for a head and ``valid``
+  for a spare. The multiplexers stay, so an open gate changes nothing, and
+  the equivalence checks prove the gates as enables. These gates are cells
+  of the layout, not of the RTL, so the RTL testbench does not see them. A
+  later RTL release should move them behind ``qpx_clock_gate`` in
+  ``qpx_ingress_buffer``.
+- **Hold.** The flow's repair on the global routes padded ends that already
+  met hold, so it is left out. Hold is repaired behind the tree where it
+  misses and on the routed wires to 12 ps, padding only ends that miss. The
+  8 ps of release 1.0 left 5.9 ps at FF in scan shift (trial I), since the
+  new cells' wires are routed after the repair.
+- **Recovery.** It runs on the global routes to 12 ps of setup slack and
+  again on the routed wires to 20 ps, with the port buffers kept as they
+  are. A recovery under the functional loads had shrunk an IB output buffer
+  to 177.6 ps of slew under scan shift's 5 fF, and the routed round checks
+  slew with the IB outputs at 5 fF.
+
+Sign-off of the release 1.2 layout (run r17) against release 1.1's release
+run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Sign-off power (mW)
+     - 93.9997
+     - 89.944
+   * - of which standard cells (mW)
+     - 34.405
+     - 30.495
+   * - Cell area (um2)
+     - 11,601.9
+     - 11,198.4 (-3.5%)
+   * - Placed cells
+     - 69,132
+     - 64,747
+   * - Wire length (um)
+     - 817,517
+     - 684,657
+   * - Setup at SS, functional (ps)
+     - +98.6
+     - +43.4
+   * - Setup at TT / FF, functional (ps)
+     - +233.3 / +304.8
+     - +207.0 / +281.4
+   * - Setup at SS / TT / FF, shift (ps)
+     - +937.1 / +1,016.1 / +1,059.0
+     - +883.7 / +987.0 / +1,042.8
+   * - Hold at SS / TT / FF, functional (ps)
+     - +27.6 / +14.3 / +7.6
+     - +34.4 / +19.1 / +8.3
+   * - Hold at SS / TT / FF, shift (ps)
+     - +27.6 / +14.3 / +7.6
+     - +34.4 / +19.1 / +9.1
+   * - Clock insertion at SS, skew, port skew (ps)
+     - 258.9, 30.4, 10.6
+     - 263.3, 39.1, 22.8
+   * - IR drop
+     - 0.754%
+     - 0.753%
+
+The setup slack traded for power is 55.2 ps at SS, 26.3 ps at TT and
+23.4 ps at FF in the functional mode. The project's reports on the same
+layout (run r17) give 30.762 mW of standard-cell power at full load
+(-11.3%) and 2.693 mW at idle (-30.0%), an idle share of 8.8% with 99.0% of
+flops behind a live gate, 1,098 hold buffers and 2.1% SLVT cells. Every
+recovery target is met.

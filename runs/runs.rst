@@ -170,3 +170,23 @@ stage.
      - 0
      - 11,602
      - release_1.1.rst
+   * - r16
+     - 34625e0 to 2679efd, trial flows
+     - nine trial layouts of release 1.2 to GDS, reports
+     - see record
+     - 0
+     - see record
+     - 0
+     - not run
+     - 11,188 (trial I)
+     - r16_release_1.2_trials.rst
+   * - r17
+     - layout of 2679efd and 419d817
+     - release 1.2: sign-off with --record (PASS), reports; release run failed on the record of one figure
+     - +43.4
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 11,198
+     - release_1.2.rst

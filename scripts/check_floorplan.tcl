@@ -71,16 +71,26 @@ proc driving_port {net} {
   return ""
 }
 
-proc check_floorplan {floorplan_def placed_def config} {
-  # Flow settings
+# Settings of a flow configuration, with those of a configuration that it
+# includes from its own folder's name, as release 1.2's includes release 1.0's
+proc read_settings {config} {
   set settings [dict create]
   set file [open $config]
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {^\s*(?:export\s+)?([A-Z0-9_]+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+  set lines [split [read $file] "\n"]
+  close $file
+  foreach line $lines {
+    if {[regexp {^\s*include\s+\$\(QPX_RELEASE_DIR\)/(\S+)\s*$} $line -> path]} {
+      set settings [dict merge $settings [read_settings [file join [file dirname $config] $path]]]
+    } elseif {[regexp {^\s*(?:export\s+)?([A-Z0-9_]+)\s*[:?+]?=\s*(.*?)\s*$} $line -> name value]} {
       dict set settings $name $value
     }
   }
-  close $file
+  return $settings
+}
+
+proc check_floorplan {floorplan_def placed_def config} {
+  # Flow settings
+  set settings [read_settings $config]
   foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
     if {![dict exists $settings $name]} {
       dict set settings $name "unset"

@@ -9,7 +9,9 @@ import re
 import sys
 
 WINDOW_UM = 10.0
-MARGIN_UM = 0.6
+# A runner-up window covered this much of the best one's share leaves the cut
+# unclear. In the release 1.1 draws it reached 0.57 at the most.
+RUNNER_UP = 0.8
 POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
 
 
@@ -46,6 +48,46 @@ def read_def(path):
     if units is None or die is None:
         sys.exit(f"eco_windows: {path}: no UNITS or DIEAREA")
     return units, die, components, {net: "\n".join(text) for net, text in nets.items()}
+
+
+def window_grid(units, die):
+    """Die size, window columns and rows, and window pitch, in um."""
+    width, height = (die[2] - die[0]) / units, (die[3] - die[1]) / units
+    columns, lines = math.ceil(width / WINDOW_UM), math.ceil(height / WINDOW_UM)
+    return width, height, columns, lines, width / columns, height / lines
+
+
+def drawn_window(path, step_x, step_y):
+    """Column and row of the window that a drc run cut into one GDS."""
+    import klayout.db as db
+
+    # A window is cut with every shape that touches it and its margin, so the
+    # extent of a layer reaches into the windows around it, by a whole strap
+    # or, beside a memory, by most of a row. Taking the largest small extent
+    # put windows at a memory's edge one row off. We add up how much of each
+    # window the extents of all layers cover instead, since every layer
+    # covers the cut window and few layers cover any other.
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    cover = {}
+    for index in layout.layer_indexes():
+        box = top.dbbox_per_layer(index)
+        if box.empty():
+            continue
+        for column in range(max(0, int(box.left // step_x)), int(box.right // step_x) + 1):
+            for row in range(max(0, int(box.bottom // step_y)), int(box.top // step_y) + 1):
+                width = min(box.right, (column + 1) * step_x) - max(box.left, column * step_x)
+                height = min(box.top, (row + 1) * step_y) - max(box.bottom, row * step_y)
+                if width > 0 and height > 0:
+                    cover[(column, row)] = cover.get((column, row), 0) + width * height
+    ranked = sorted(cover, key=cover.get, reverse=True)
+    if not ranked:
+        raise ValueError(f"{path}: no shapes")
+    if len(ranked) > 1 and cover[ranked[1]] > RUNNER_UP * cover[ranked[0]]:
+        raise ValueError(f"{path}: windows {ranked[0][0]},{ranked[0][1]} and {ranked[1][0]},{ranked[1][1]} "
+                         "are covered alike")
+    return ranked[0]
 
 
 def master_sizes(lef_files):
@@ -87,9 +129,7 @@ def main():
 
     units, die, before_cells, before_nets = read_def(args.before)
     _, _, after_cells, after_nets = read_def(args.after)
-    width, height = (die[2] - die[0]) / units, (die[3] - die[1]) / units
-    columns, lines = math.ceil(width / WINDOW_UM), math.ceil(height / WINDOW_UM)
-    step_x, step_y = width / columns, height / lines
+    width, height, columns, lines, step_x, step_y = window_grid(units, die)
 
     def squares(box):
         left, bottom, right, top = box
@@ -112,29 +152,14 @@ def main():
             for square in squares(box):
                 touched.setdefault(square, set()).add(f"net {name}")
 
-    # A drawn window is cut with every shape that touches it and its margin.
-    # Supply straps and rails run far beyond it, but on layers of small shapes
-    # such as vias the cut spans the window and margin alone. The largest
-    # such extent gives the window.
     drawn = {}
-    if args.drc:
-        import klayout.db as db
-        for folder in args.drc:
-            for path in sorted(glob.glob(os.path.join(folder, "window*.gds"))):
-                layout = db.Layout()
-                layout.read(path)
-                top = layout.top_cell()
-                boxes = []
-                for index in layout.layer_indexes():
-                    box = top.dbbox_per_layer(index)
-                    if not box.empty():
-                        boxes.append(box)
-                fitting = [box for box in boxes
-                           if box.width() <= step_x + 2 * MARGIN_UM + 1 and box.height() <= step_y + 2 * MARGIN_UM + 1]
-                if not fitting:
-                    sys.exit(f"eco_windows: {path}: no layer spans a single window")
-                center = max(fitting, key=lambda each: each.area()).center()
-                drawn.setdefault((int(center.x // step_x), int(center.y // step_y)), []).append(folder)
+    for folder in args.drc:
+        for path in sorted(glob.glob(os.path.join(folder, "window*.gds"))):
+            try:
+                square = drawn_window(path, step_x, step_y)
+            except ValueError as error:
+                sys.exit(f"eco_windows: {error}")
+            drawn.setdefault(square, []).append(folder)
 
     print(f"die {width} x {height} um, {columns} x {lines} windows of {step_x:.3f} x {step_y:.3f} um")
     missing = 0
