@@ -56,6 +56,7 @@ qpx_engine_r12,max_delays_ns,1.176
 qpx_engine_r12,period_ns,1.176
 qpx_engine_r12,power_mw,89.944
 qpx_engine_r12,setup_slack_ns,0.043386
+qpx_engine_r12,standard_cell_power_mw,30.4948
 qpx_engine_r12,synth_cells,47490
 qpx_engine_r12,timed_endpoints,70498
 qpx_engine_r12,wire_length_um,684657
