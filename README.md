@@ -50,7 +50,7 @@ Release 1.1 stays signed off (run r15).
 | Vt mix | SLVT at most 32% | 2.1% SLVT, 90.6% RVT | 5.0% SLVT | Vt mix report |
 | Idle power | at most 15% of full load, 90% of flops gated | 8.8%, 99.0% of flops gated | 11.1%, 93.9% | idle-power report |
 | Static IR drop | 3% per rail | 0.753% | 0.754% | release runs |
-| DRC, LVS | no violation beyond a stock block's | 0 router and 0 DRC violations; LVS clean; one draw of 84 of 418 windows | 0 and 0; 31 draws cover 340 of 418 windows | release runs, drc draws |
+| DRC, LVS | no violation beyond a stock block's | 0 router and 0 DRC violations; LVS clean; one draw of 84 of 418 windows | 0 and 0; 33 draws cover 345 of 418 windows | release runs, drc draws |
 
 Release 1.2 was laid out to recover power and area against release 1.1, on
 the same workload:
@@ -173,10 +173,10 @@ Open items and known limits:
 - `make signoff` with all three releases and `make ci` with the release 1.2
   steps have not been run from a clean checkout. Their parts ran one by one
   in the working tree (run r17).
-- Design-rule coverage is sampled. On the release 1.1 layout, 31 draws
-  cover 340 of the 418 windows, and the last twenty drew one to seven new
-  windows each. Of the 78 windows that no draw reached, 34 lie wholly inside
-  a memory. On the release 1.2 layout only the default draw of 84 windows
+- Design-rule coverage is sampled. On the release 1.1 layout, 33 draws
+  cover 345 of the 418 windows, and the last twenty drew no more than seven
+  new windows each. All 73 windows that no draw reached lie over or beside
+  the memories, 40 of them wholly over one. On the release 1.2 layout only the default draw of 84 windows
   has run. `scripts/drc_coverage.py` lists the draw that first covered each
   window and fails while any window is undrawn
   ([runs/drc_coverage_1.1.txt](runs/drc_coverage_1.1.txt),
