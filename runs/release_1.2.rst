@@ -41,8 +41,15 @@ added the goal on standard-cell power and ended as follows:
             fail listed: 1 figures are not in runs/signoff.csv (--record writes them): standard_cell_power_mw
     SIGNOFF FAIL qpx_engine_r12 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
 
-The figure is recorded by a further ``--record`` run of the power check and
-the goals, and the release run is then to be repeated.
+``signoff run signoff/qpx_engine_r12.toml --record --only power,goals``
+then wrote the figure (30.495 mW) to ``runs/signoff.csv`` (commit 2add9a3),
+and the release run was repeated on the same layout:
+
+.. code-block:: none
+
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS qpx_engine_r12: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Before and after
 ----------------

@@ -182,7 +182,7 @@ stage.
      - r16_release_1.2_trials.rst
    * - r17
      - layout of 2679efd and 419d817
-     - release 1.2: sign-off with --record (PASS), reports; release run failed on the record of one figure
+     - release 1.2: sign-off with --record, reports, release run (SIGNOFF PASS, 30 passed, nothing open)
      - +43.4
      - 0
      - +8.3 (FF)

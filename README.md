@@ -26,17 +26,17 @@ outline, pins and ports, laid out for lower power and area by the flow in
 
 The figures of release 1.2 come from `signoff run
 signoff/qpx_engine_r12.toml --release` on the layout built from commit
-419d817 (run r17) and from the project's reports on that layout; those of
+2add9a3, whose layout is that of 419d817 (run r17) and from the project's reports on that layout; those of
 release 1.1 from its release run on a clean checkout of commit 4788b82 (run
 r15). See [runs/release_1.2.rst](runs/release_1.2.rst) and
 [runs/release_1.1.rst](runs/release_1.1.rst). The memory has a typical-only
 timing view, so every path that touches it is an estimate.
 
-Release 1.2 is **not yet signed off**. Its release run passed 29 checks,
-every goal among them, and failed one: the record check, because the figure
-of the goal on standard-cell power, added after the figures were recorded,
-is not yet in `runs/signoff.csv`. Every other figure matches the record.
-Release 1.1 stays signed off (run r15).
+Release 1.2 is signed off: its release run ended in **SIGNOFF PASS**, 30
+passed, with nothing open (record 23 of 23, goals 9 of 9). A first release
+run had failed the record check alone, because the figure of the goal on
+standard-cell power was added after the figures were recorded. Release 1.1
+stays signed off (run r15).
 
 | Target | Requirement | Release 1.2 | Release 1.1 | Source |
 |---|---|---|---|---|
@@ -75,7 +75,7 @@ configuration and its record.
 |---|---|---|---|---|---|
 | 1.0 | c6abb7b, with the layout of ae7ca23 | `signoff/qpx_engine.toml` | `build/final/` | `make handoff-1.0` | [runs/release_1.0.rst](runs/release_1.0.rst) |
 | 1.1 | 4788b82 | `signoff/qpx_engine_eco1.toml` | `build/eco/op15_slow_path/final/` | `make handoff-1.1` | [runs/release_1.1.rst](runs/release_1.1.rst) |
-| 1.2 | 419d817 | `signoff/qpx_engine_r12.toml` | `build/release_1.2/final/` | `make handoff` | [runs/release_1.2.rst](runs/release_1.2.rst) |
+| 1.2 | 2add9a3 | `signoff/qpx_engine_r12.toml` | `build/release_1.2/final/` | `make handoff` | [runs/release_1.2.rst](runs/release_1.2.rst) |
 
 Releases 1.0 and 1.1 stay buildable. Their RTL, testbench, constraints and
 flow scripts are frozen, and a clean checkout of commit 419d817 rebuilt both
@@ -166,7 +166,6 @@ straps are dense rather than sparse, for IR drop.
 
 Open items and known limits:
 
-- Release 1.2's release run failed the record check on one figure (see above).
 - The configurations of releases 1.0 and 1.1 were not run again at commit
   419d817. Their layouts rebuild to the checksums of run r15, where both
   passed.
