@@ -115,13 +115,23 @@ Power is at TT in the idle-power report's windows, by kind of cell
      - 258.9, 30.4
      - 263.3, 39.1
 
+``make handoff`` wrote the views of release 1.2 at commit 9cbd651, whose
+Makefile change rebuilt the layout with the same checksums, and all nine
+view checks passed. The worst port-slack difference of the timing views
+against flat timing is -4.6 ps (setup, ``ib_rx0_desc[8]``), within the
+10 ps tolerance.
+
 Not run
 -------
 
-The configurations of releases 1.0 and 1.1 were not run again. A clean
-checkout of 419d817 rebuilt their layouts with ``make final eco`` to the
-checksums of run r15 (1.0: 3141589d, f3d4afa4; 1.1: 1a7c4e92, 7bf18445).
+A clean checkout of 419d817 rebuilt the layouts of releases 1.0 and 1.1
+with ``make final eco`` to the checksums of run r15 (1.0: 3141589d,
+f3d4afa4; 1.1: 1a7c4e92, 7bf18445). On the working build, which holds those
+layouts beside release 1.2's, their configurations gave ``SIGNOFF PASS
+qpx_engine: 29 passed`` and ``SIGNOFF PASS qpx_engine_eco1: 30 passed``
+with ``--release`` at commit 9cbd651.
+
 ``make signoff`` and ``make ci`` were not run from a clean checkout with
-the release 1.2 steps. The hand-off views of release 1.2 were not written.
+the release 1.2 steps.
 Design-rule draws on the release 1.2 layout beyond the default one were not
 run.

@@ -80,9 +80,9 @@ configuration and its record.
 Releases 1.0 and 1.1 stay buildable. Their RTL, testbench, constraints and
 flow scripts are frozen, and a clean checkout of commit 419d817 rebuilt both
 layouts with `make final eco` to the DEF and netlist checksums of run r15
-(1.0: 3141589d and f3d4afa4; 1.1: 1a7c4e92 and 7bf18445). Their two
-configurations were last signed off in run r15, at commit 4788b82, and were
-not run again at this commit (see *Open items*).
+(1.0: 3141589d and f3d4afa4; 1.1: 1a7c4e92 and 7bf18445). On the build that
+holds those layouts and release 1.2's, both configurations give SIGNOFF PASS
+with `--release` at commit 9cbd651 (29 and 30 passed).
 
 ## Using the repository
 
@@ -166,9 +166,6 @@ straps are dense rather than sparse, for IR drop.
 
 Open items and known limits:
 
-- The configurations of releases 1.0 and 1.1 were not run again at commit
-  419d817. Their layouts rebuild to the checksums of run r15, where both
-  passed.
 - `make signoff` with all three releases and `make ci` with the release 1.2
   steps have not been run from a clean checkout. Their parts ran one by one
   in the working tree (run r17).
