@@ -131,7 +131,8 @@ layouts beside release 1.2's, their configurations gave ``SIGNOFF PASS
 qpx_engine: 29 passed`` and ``SIGNOFF PASS qpx_engine_eco1: 30 passed``
 with ``--release`` at commit 9cbd651.
 
-``make signoff`` and ``make ci`` were not run from a clean checkout with
-the release 1.2 steps.
+``make ci`` from a clean checkout of 71d886a with an empty home folder
+ended with ``8 passed, 0 failed`` in 1,669 s. ``make signoff`` was not run
+from a clean checkout with the release 1.2 steps.
 Design-rule draws on the release 1.2 layout beyond the default one were not
 run.

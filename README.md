@@ -98,10 +98,11 @@ sign-off of the ECO's patched RTL and testbench (lock, design, testbench,
 coverage, mutants), and for release 1.2 its flow through placement with the
 same checks, its early sign-off and the equivalence of its synthesized,
 placed and final netlists against the patched RTL. It ends with a line
-`N passed, N failed`. From a clean checkout of commit 026b791, before the
-release 1.2 steps, it took 14 minutes on eight threads (6 passed, 0 failed).
-The two release 1.2 steps were run one by one in the working tree (run r17),
-not yet in a clean checkout, and add about 10 minutes.
+`N passed, N failed`. From a clean checkout of commit 71d886a with an empty
+home folder it took 28 minutes (8 passed, 0 failed), over the 20 minutes
+that CI aims at. Release 1.2 adds its own layout to placement and to the
+GDS for its three proofs, about 14 minutes, because its function and flow
+differ from release 1.0's and CI is to cover it as it covers release 1.0.
 
 | Target | What it does |
 |---|---|
@@ -166,9 +167,8 @@ straps are dense rather than sparse, for IR drop.
 
 Open items and known limits:
 
-- `make signoff` with all three releases and `make ci` with the release 1.2
-  steps have not been run from a clean checkout. Their parts ran one by one
-  in the working tree (run r17).
+- `make signoff` with all three releases has not been run from a clean
+  checkout. Its parts ran one by one on the working build (run r17).
 - Design-rule coverage is sampled. On the release 1.1 layout, 33 draws
   cover 345 of the 418 windows, and the last twenty drew no more than seven
   new windows each. All 73 windows that no draw reached lie over or beside
