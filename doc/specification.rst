@@ -781,3 +781,243 @@ layout (run r17) give 30.762 mW of standard-cell power at full load
 (-11.3%) and 2.693 mW at idle (-30.0%), an idle share of 8.8% with 99.0% of
 flops behind a live gate, 1,098 hold buffers and 2.1% SLVT cells. Every
 recovery target is met.
+
+Release 1.3
+-----------
+
+Release 1.3 is the release 1.2 layout with spare cells in its base layers,
+so that a late fix to the chip changes metal and vias only. The netlist,
+the outline, the pins and their order, the ports, the memories, the clock
+tree and every placed cell of release 1.2 stay as they are. The spares and
+their tie cells go into free sites, their outputs drive nothing, and the
+chip top reads the same LEF abstract.
+
+Plan
+~~~~
+
+**Fix model.** The fixes that this block is likely to need follow from its
+units and from the one fix it has had. Release 1.1 sent opcode 0x15 to the
+slow path with a NOR3, a NAND3 and an AND2 in front of ``sel_request`` in
+each slice. We expect fixes of these kinds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix
+     - Where
+     - Gates it takes
+   * - A further condition on the slow-path flag
+     - RD and SEL of each slice, near ``sel_request``
+     - two to four NAND2 or NOR2, an inverter
+   * - A syndrome or status mapping
+     - translate (MOD) and output formatting (FMT)
+     - XOR2, AOI22 or OAI22
+   * - An arbiter or bank-decode term
+     - ARB, beside ``u_arbiter``
+     - NAND2, NOR2, AOI22
+   * - A polarity fix
+     - anywhere
+     - an inverter
+   * - A register-port field
+     - ``u_reg_port`` and ``u_cmd_crossing``
+     - a flop, an AOI22 as its hold multiplexer, an inverter
+   * - A flop added to a pipeline stage
+     - the slice pipeline
+     - a scan flop, with a leaf gate's clock or a spare clock gate
+   * - A buffer for a slew or timing fix
+     - anywhere, the link units beside the pins included
+     - a BUFx6f or an INVx4
+
+**Spare set.** The spares come in groups. Each group holds one cell of each
+kind below, two of the inverting two-input gates, and its ties, in RVT like
+most of the block's cells. A fix cannot change a cell's threshold by metal,
+so the strong buffer is the answer to a fix on a tight path. The cells are
+the ones that synthesis and repair use in the block (no ``xp`` sizes, which
+the platform bars).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - A group
+     - Area (um2)
+   * - NAND2
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - 0.175
+   * - NOR2
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - 0.175
+   * - AOI22
+     - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - 0.146
+   * - OAI22
+     - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - 0.146
+   * - XOR2
+     - ``XOR2x2_ASAP7_75t_R``
+     - 1
+     - 0.160
+   * - Inverter, weak and strong
+     - ``INVx1_ASAP7_75t_R``, ``INVx4_ASAP7_75t_R``
+     - 1 each
+     - 0.131
+   * - Buffer, weak and strong
+     - ``BUFx2_ASAP7_75t_R``, ``BUFx6f_ASAP7_75t_R``
+     - 1 each
+     - 0.219
+   * - Scan flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - 0.365
+   * - Clock gate
+     - ``ICGx3_ASAP7_75t_R``, the leaf gates' cell
+     - 1
+     - 0.292
+   * - Tie low
+     - ``TIELOx1_ASAP7_75t_R``
+     - 2
+     - 0.087
+   * - Tie high
+     - ``TIEHIx1_ASAP7_75t_R``
+     - 1
+     - 0.044
+   * - Group
+     - 13 spares and 3 ties
+     - 16 cells
+     - 1.939
+
+One tie-low cell holds the 18 inputs of the logic gates and the other the 11
+inputs of the inverters, buffers, flop and clock gate, so that neither tie
+net carries more than about 20 fF against the cell's 46 fF limit. The
+tie-high cell drives nothing and gives a fix a constant 1 (an OAI22 with one
+input of one pair at 1 is a NOR2 of the other pair).
+
+We place 138 groups: 2,208 cells, 249.5 um2 of spares and 18.1 um2 of ties,
+267.6 um2 in all, 2.4% of release 1.2's 11,198.4 um2. The count follows from
+the radius below, and it lies within the 1% to 3% that blocks of this kind
+carry. Half the radius would need four times the groups.
+
+**Placement.** 128 groups stand on a grid of 16 um pitch over the core:
+12 columns and 14 lines, whose outer lines lie 3.75 um from the west and
+east core edges and 3.45 um from the north and south edges. A grid point
+over a memory moves to the nearest row within 8 um, or is dropped. A point
+in a link unit's fenced strip joins that strip's group, so that the
+legalizer keeps its cells in the strip. Ten more groups follow the data flow to the units of
+the fix model, at the centroid of the registers of each: in each slice the
+slow-path decision (``sel_request``), output formatting (``fmt_desc``),
+translate (``mod_target``) and the arbiter (``u_arbiter``), and the
+register port (``u_reg_port``) and its crossing (``u_cmd_crossing``). The
+link units beside the pins lie on the grid, whose edge points fall inside
+their strips. Every cell of a group is placed at its point, and the
+legalizer moves it into the nearest free sites with every other cell
+locked.
+
+The radius R is 18 um, measured along the wires (Manhattan). Within R of
+every placed cell of the block there is one spare of each kind, and the
+spare report measures that for every placed cell. The grid
+gives 16 um at the centre of a grid square, and legalization adds up to
+2 um. At SS, with the grade's derates, 18 um of M2 (the platform's 46 ohm
+and 0.18 fF per um) adds 31.5 ps to a NAND2x1 driving an inverter, and
+8.4 ps to a BUFx6f. A fix takes a wire to its spare and one back, so a fix
+at the full radius with x1 gates costs about 60 ps of wire, and half that
+at the typical distance of R/2. Each gate that the fix adds in series costs
+its own delay on top, about 30 ps for an RVT NAND2 at SS with the grade's
+derates.
+
+The worst setup slack at SS by unit on the release 1.2 layout (run r18,
+``scripts/unit_slack.tcl``, on the flow's extraction) is 159.1 ps in the
+slow-path decision, 202.6 ps in the arbiter, 371.8 ps in the lock buffer
+and 870.6 ps in the register port. The flow's extraction reads the block's
+worst path 10.7 ps below sign-off's (32.7 against 43.4 ps), so these
+figures are on the safe side. A fix in the slow-path decision can take two
+gates at the full radius, or three or four from the group placed beside
+``sel_request``. The arbiter, the lock buffer and the register port take
+any fix that the groups hold. Output formatting (49.2 ps), translate
+(32.7 ps) and the context loop (47.0 ps) cannot take a spare gate in
+series on their worst paths at any distance. A fix there is possible by
+metal only on the many paths with more slack, from the group placed at the
+unit. A fix that adds a level on the worst path of these three units needs
+a change to the base layers. Sign-off decides each fix on its own routed
+wires.
+
+**Ties.** Every spare input is tied to a tie-low net of its group, and
+every spare output is left unconnected. A fix cuts the branch of the tie
+net to the input it needs and wires that input to the fix's net, and it
+wires the output to the loads. A live gate that a fix replaces loses its
+output net, and its inputs are wired to the tie of the nearest group. Only
+metal and vias change, and no cell is added, moved or removed.
+
+**Spare flops.** As inserted, a spare flop's clock pin, data, scan input
+and scan enable are tied low, and its output drives nothing. It is no sink
+of the tree, so the tree's cells, places and sinks are release 1.2's, and
+it is in no chain, so the chains, their lengths and parity stay as they
+are. It never toggles, and the idle-power report counts it apart from the
+block's flops, neither gated nor free-running. With no clock edge it has
+no timing arc, so the hold of its neighbours does not change, and the tie
+nets do not switch, so they add only a little static capacitance beside
+the live wires, which the sign-off extraction includes. A fix gives the
+flop a clock in one of two ways, so that it is always one gate deep like
+every other flop:
+
+- its clock pin joins the gated-clock net of the nearest leaf gate whose
+  enable suits the register;
+- or it hangs on the group's clock gate, whose clock input joins the net
+  that feeds the nearest leaf gates (the last buffer level of the tree),
+  whose enable comes from the fix's logic, and whose test enable is cut from
+  the tie and joins the nearest branch of ``scan_en``, as every leaf gate's
+  does. That clock net is routed on M5 to M7 like the rest of the tree, and
+  the clock-layer report runs again.
+
+The fix puts the flop into scan by cutting one link of a chain between two
+flops of the gate that clocks it: the earlier flop's output then feeds the
+spare's scan input and the spare's output the later flop's scan input, and
+its scan enable joins the nearest branch of ``scan_en``. Both new links
+then share a gate and see the hold of release 1.2's links. A link that
+misses hold at FF takes the group's BUFx2 as delay. That chain is one flop
+longer and its parity flips, since the scan flop has an inverted output, so
+the chain table is written again from the layout and the scan shift
+simulation runs on it.
+
+**Routing a metal-only change.** Every other wire must hold. A scratch
+session reads the patched DEF, turns every net but the changed ones into a
+special net with its shapes as special wires, so that the router cannot
+move them, and routes the changed nets. Their new wiring is then spliced
+into the patched DEF. The nets whose wiring differs from the start DEF and
+the layers on which shapes changed are listed from the two DEFs.
+
+**Insertion.** The stage runs on the routed release 1.2 database. It takes
+the fill out, creates the groups at their points, locks every start cell
+and legalizes the spares alone, connects the ties, routes the tie nets
+incrementally around the kept wiring, and puts the fill back. Sign-off
+then compares the layout with the release 1.2 DEF, with ports, pins, pin
+order, outline, placement and the clock tree kept. Sign-off leaves filler
+cells out of the placement comparison and its counts, as it did for the
+release 1.1 ECO (run r14). The 276 tie nets are
+routed, and the router may move at most one pin-access via of a
+neighbour's net beside each group, as the release 1.1 ECO saw in run r13,
+so at most 414 nets are rerouted.
+
+**Targets.** Cells added 2,208, and none moved, removed or resized. Cell
+area at most 11,198.4 um2 plus the 267.6 um2 of spares and ties, that is
+11,466.0 um2. Sign-off power at most 1% above release 1.2's 89.944 mW, that
+is 90.843 mW. Every other goal of release 1.2 holds, and no timing figure
+of release 1.2 worsens by more than 5 ps at any corner or mode, with hold
+at FF at least +7.6 ps in both modes. The uncertainty, the derates, the
+port budgets and the slew limits stay as locked, and no path or check is
+excepted. The spare report (``make spare-report``) gives the spares by
+kind, the distance from every window's cells to the nearest spare of each
+kind, and a verdict against R.
+
+**Rehearsal.** Once, on a scratch copy of the routed release 1.3 database,
+one live gate of the slow-path decision in each slice, near the windows of
+the release 1.1 change, is replaced by a spare of the same function by
+metal only. Its own sign-off configuration keeps the base layers, ports,
+pins, pin order and outline of release 1.3, and runs the logic and timing
+checks. It rehearses a gate swap only. A fix with a spare flop or the
+spare clock gate, a chain cut or a clock net is not rehearsed, and the
+wiring of the rehearsal gets no design-rule or layout check.
