@@ -467,3 +467,103 @@ clock structure, and that change was reviewed on its own (P rows).
      - The figures come from the report on the release build.
      - ``make release-1.2-reports``, run r17
 
+   * - X1
+     - A fix that hangs a new flop on the spare clock gate left the gate's
+       test enable on the tie. In scan shift its enable is low, so the flop
+       gets no clock edge and its chain shifts a constant.
+     - serious
+     - The plan wires the spare gate's test enable to the nearest branch
+       of ``scan_en`` in any fix that uses it, as every leaf gate has.
+     - specification, *Release 1.3*; not rehearsed (X6)
+   * - X2
+     - The plan hung the spare gate on a leaf net, behind a leaf gate, so
+       the spare flop sat two gates deep. Its scan link would be launched
+       about 21 ps earlier at FF, against +9.1 ps of shift hold, and a
+       metal-only fix cannot add a hold buffer.
+     - serious
+     - The spare gate's clock comes from the net that feeds the leaf
+       gates, routed on M5 to M7 with the clock-layer report run again. A
+       chain is cut only between two flops of the gate that clocks the
+       spare, and a link that misses hold takes the group's BUFx2.
+     - specification, *Release 1.3*; not rehearsed (X6)
+   * - X3
+     - The fix cost of about 60 ps counted wire only. A four-gate fix in
+       the slow-path decision at the full radius costs about 175 ps
+       against 159.1 ps of slack, and in translate the strong buffer alone
+       costs more than the 32.7 ps there.
+     - moderate
+     - The plan budgets each gate in series on top of the wire and states
+       which fixes each unit can take by metal only. A fix that adds a
+       level on the worst path of output formatting, translate or the
+       context loop needs new base masks.
+     - unit slack, run r18
+   * - X4
+     - The unit slacks (translate 32.7 ps) lie below the block's signed-off
+       worst slack of +43.4 ps on the same layout, so they do not come
+       from sign-off's timing.
+     - moderate
+     - They come from the flow's extraction, which reads the worst path
+       10.7 ps low, and the plan says so. Sign-off decides each fix on its
+       own wires.
+     - unit slack, run r18
+   * - X5
+     - With a grid point at the core centre, the outer grid lines would lie
+       11.75 um from the west and east edges, and an edge cell 19.75 um
+       from a group, over R.
+     - moderate
+     - The plan fixes 12 columns and 14 lines with the outer lines 3.75 um
+       and 3.45 um from the edges, and the spare report measures every
+       placed cell.
+     - spare report, run r19
+   * - X6
+     - The rehearsal swaps one gate and runs the logic and timing checks
+       only, so a fix with a spare flop, the spare gate, a chain cut or a
+       clock net, and the design rules of the new wiring, are not tried.
+     - moderate
+     - Stated in the plan. A flop fix is left to the first real one.
+     - open
+   * - X7
+     - The tie-high example said that an OAI22 with one input of each pair
+       at 1 is a NOR2. It is a constant 0.
+     - minor
+     - One input of one pair at 1 gives a NOR2 of the other pair.
+     - specification, *Release 1.3*
+   * - X8
+     - The tie split was given as 16 and 13 inputs. It is 18 and 11.
+     - minor
+     - Corrected, with the load of each net.
+     - specification, *Release 1.3*
+   * - X9
+     - Taking the fill out and putting it back would show in a placement
+       comparison as removed and moved cells.
+     - minor
+     - Sign-off leaves filler cells out of the placement comparison and
+       its counts, as in the release 1.1 ECO.
+     - sign-off frozen, runs r14 and r19
+   * - U1
+     - The drc check drew 84 of the 418 windows of release 1.2, the layout
+       that shipped.
+     - moderate
+     - Release 1.3 replaces it, and its layout is drawn until five draws
+       in a row add no window. Release 1.2 keeps its default draw.
+     - design-rule coverage of release 1.3, run r20
+   * - U2
+     - ``make signoff`` with every release had not been run from a clean
+       checkout; the claim rested on its parts.
+     - moderate
+     - It ran once from a clean checkout on an empty build folder with the
+       four releases.
+     - run r21
+   * - U3
+     - No release held a spare cell, so a fix after the base masks are
+       made needs new base masks.
+     - moderate
+     - Release 1.3 holds 138 groups of spares.
+     - spare report and rehearsal, runs r19 and r22
+   * - U4
+     - The 70 payload clock gates of release 1.2 are made by a layout
+       hook, not by the RTL, so the RTL testbench, coverage and mutants do
+       not see them (P2).
+     - moderate
+     - Release 1.3 makes no RTL change, so it stays as P2 has it.
+     - open
