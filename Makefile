@@ -294,6 +294,9 @@ include eco/eco.mk
 # Release 1.2, a new layout of the release 1.1 function
 include flow_1.2/release.mk
 
+# Release 1.3: spare cells in the release 1.2 layout
+include flow_1.3/release.mk
+
 # Die windows that the sign-off design-rule draws covered
 include scripts/drc_coverage.mk
 
