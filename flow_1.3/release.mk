@@ -98,8 +98,8 @@ spare-report-run: $(REPORT_DIR)/spare_report.pass
 $(REPORT_DIR)/spare_report.pass: $(REPORT_DEF) scripts/spare_report.py scripts/eco_windows.py
 	@mkdir -p $(@D)
 	@rm -f $@
-	python3 scripts/spare_report.py --def $(REPORT_DEF) --lef $(REPORT_LEFS) --liberty $(TYPICAL_RVT_LIB_FILES) \
-	  --radius $(SPARE_RADIUS_UM) > $(REPORT_DIR)/spare_report.log 2>&1 \
+	python3 scripts/spare_report.py --def $(REPORT_DEF) $(addprefix --lef ,$(REPORT_LEFS)) \
+	  $(addprefix --liberty ,$(TYPICAL_RVT_LIB_FILES)) --radius $(SPARE_RADIUS_UM) > $(REPORT_DIR)/spare_report.log 2>&1 \
 	  || { grep -E '^(PASS|FAIL) ' $(REPORT_DIR)/spare_report.log || tail -n 20 $(REPORT_DIR)/spare_report.log; exit 1; }
 	@$(call report_verdict,$(REPORT_DIR)/spare_report.log)
 	touch $@
@@ -127,3 +127,52 @@ picture-1.3: release-1.3 scripts/layout_picture.tcl
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(R13_DIR)/final/$(DESIGN).def PICTURE_PNG=runs/layout_1.3.png \
 	  PICTURE_SPARES='spare_*' openroad -gui -no_init scripts/layout_picture.tcl > $(R13_DIR)/picture.log 2>&1
 	@test -s runs/layout_1.3.png
+
+# Rehearsal of a metal-only fix
+# Once, on a copy of the routed release 1.3 layout: in each slice one gate
+# of the slow-path decision gives way to a spare of the same function. Only
+# the changed nets are routed, in a session in which every other net is held
+# as a special net, and their wiring is spliced into the edited DEF.
+R13_REHEARSAL_DIR = $(abspath $(R13_DIR))/rehearsal
+R13_REHEARSAL_WORK = $(R13_REHEARSAL_DIR)/work
+R13_REHEARSAL_CONFIG := signoff/$(DESIGN)_r13_rehearsal.toml
+R13_REHEARSAL_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+# The flow's signal layers
+R13_REHEARSAL_LAYERS := MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7
+
+.PHONY: rehearsal rehearsal-layout
+rehearsal: release-1.3
+	$(R13_MAKE) rehearsal-layout
+	signoff run $(R13_REHEARSAL_CONFIG) --only logic,timing --out $(BUILD)/signoff/r13_rehearsal
+
+rehearsal-layout: $(R13_REHEARSAL_DIR)/final/$(DESIGN).v
+
+$(R13_REHEARSAL_DIR)/final/$(DESIGN).def: $(R13_DIR)/final/$(DESIGN).def flow_1.3/rehearsal.tcl flow_1.3/held_route.tcl \
+  scripts/def_splice.py
+	rm -rf $(R13_REHEARSAL_DIR)
+	mkdir -p $(R13_REHEARSAL_WORK)/reports $(@D)
+	env REHEARSAL_LEFS="$(R13_REHEARSAL_LEFS)" REHEARSAL_START_DEF=$< REHEARSAL_PATCHED_DEF=$(R13_REHEARSAL_WORK)/patched.def \
+	  REHEARSAL_CHANGED_NETS=$(R13_REHEARSAL_WORK)/changed_nets.txt \
+	  $(call open_script,flow_1.3/rehearsal.tcl,$(R13_REHEARSAL_WORK)/rehearsal.log)
+	python3 scripts/def_splice.py hold --def $(R13_REHEARSAL_WORK)/patched.def --nets $(R13_REHEARSAL_WORK)/changed_nets.txt \
+	  --lef $(TECH_LEF) --out $(R13_REHEARSAL_WORK)/held.def > $(R13_REHEARSAL_WORK)/hold.log 2>&1 \
+	  || { tail -n 20 $(R13_REHEARSAL_WORK)/hold.log; exit 1; }
+	env REHEARSAL_LEFS="$(R13_REHEARSAL_LEFS)" REHEARSAL_HELD_DEF=$(R13_REHEARSAL_WORK)/held.def \
+	  REHEARSAL_CHANGED_NETS=$(R13_REHEARSAL_WORK)/changed_nets.txt REHEARSAL_REPORTS=$(R13_REHEARSAL_WORK)/reports \
+	  REHEARSAL_ROUTED_DEF=$(R13_REHEARSAL_WORK)/routed.def $(R13_REHEARSAL_LAYERS) \
+	  $(call open_script,flow_1.3/held_route.tcl,$(R13_REHEARSAL_WORK)/held_route.log)
+	python3 scripts/def_splice.py splice --def $(R13_REHEARSAL_WORK)/patched.def --routed $(R13_REHEARSAL_WORK)/routed.def \
+	  --nets $(R13_REHEARSAL_WORK)/changed_nets.txt --out $@.tmp > $(R13_REHEARSAL_WORK)/splice.log 2>&1 \
+	  || { tail -n 20 $(R13_REHEARSAL_WORK)/splice.log; exit 1; }
+	python3 scripts/def_splice.py compare --start $< --end $@.tmp --lef $(TECH_LEF) \
+	  --nets $(R13_REHEARSAL_WORK)/changed_nets.txt > $(R13_REHEARSAL_DIR)/compare.txt 2>&1 \
+	  || { cat $(R13_REHEARSAL_DIR)/compare.txt; exit 1; }
+	cat $(R13_REHEARSAL_DIR)/compare.txt
+	mv $@.tmp $@
+
+$(R13_REHEARSAL_DIR)/final/$(DESIGN).v: $(R13_REHEARSAL_DIR)/final/$(DESIGN).def flow_1.3/rehearsal_netlist.tcl
+	env REHEARSAL_LEFS="$(R13_REHEARSAL_LEFS)" REHEARSAL_DEF=$< REHEARSAL_NETLIST=$@ \
+	  REHEARSAL_MEMORY_LIB=$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+	  $(call open_script,flow_1.3/rehearsal_netlist.tcl,$(R13_REHEARSAL_WORK)/netlist.log)
+	python3 scripts/compare_netlists.py $(R13_DIR)/final/$(DESIGN).v $@ > $(R13_REHEARSAL_DIR)/netlist_compare.txt
+	cat $(R13_REHEARSAL_DIR)/netlist_compare.txt

@@ -82,20 +82,41 @@ proc behind_live_gate {net} {
   error "clock path of net [$net getName] is deeper than 100 cells"
 }
 
+# Spares
+# A spare flop or clock gate has its clock pin on a tie-low cell, so it
+# never toggles. It is counted apart, and the gated share is that of the
+# block's own flops.
+proc tied_low {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [driver_of $net]
+  return [expr {$driver ne "NULL" && [string match TIELO* [[[$driver getInst] getMaster] getName]]}]
+}
+
 set flops 0
 set gated 0
 set gates 0
+set spare_flops 0
+set spare_gates 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match ICG* $master]} {
-    incr gates
+  if {![regexp {^(SDF|DFF|ICG)} $master]} {
+    continue
   }
-  if {![regexp {^(SDF|DFF)} $master]} {
+  set spare [tied_low [[$inst findITerm CLK] getNet]]
+  if {[string match ICG* $master]} {
+    incr [expr {$spare ? "spare_gates" : "gates"}]
+    continue
+  }
+  if {$spare} {
+    incr spare_flops
     continue
   }
   incr flops
   incr gated [behind_live_gate [[$inst findITerm CLK] getNet]]
 }
+puts "spare flops $spare_flops, spare clock gates $spare_gates (clock pin tied low, counted apart)"
 if {$flops == 0} {
   error "no flops in $env(POWER_NETLIST)"
 }
