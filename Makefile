@@ -264,7 +264,8 @@ equivalence: $(EQUIVALENCE_PASSES)
 # patched copy of the RTL and testbench gets the same checks of its own, and
 # release 1.2 the same flow checks and proofs as release 1.0.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-CI_STEPS := signoff-rtl flow-ci equivalence signoff-early xcheck eco-signoff-rtl release-1.2-ci release-1.2-equivalence
+CI_STEPS := signoff-rtl flow-ci equivalence signoff-early xcheck eco-signoff-rtl release-1.2-ci release-1.2-equivalence \
+  release-1.3-ci release-1.3-equivalence
 
 ci:
 	@passed=0; failed=0; \

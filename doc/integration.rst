@@ -12,6 +12,44 @@ the west and east edges beside it.
 Figures marked with a run come from the routed layout of that run, and the
 last section names the command that writes each of them.
 
+Release 1.3
+-----------
+
+Release 1.3 is the release 1.2 layout with 138 groups of spare cells in its
+free sites (specification, *Release 1.3*). The chip top sees no pin or
+abstract change: the outline, the ports, every pin's shape and layer, the
+pin order, the memories, the clock tree and every placed cell of release
+1.2 stay where they are, which sign-off's frozen check holds against the
+release 1.2 layout, and the LEF abstract of ``make handoff`` equals release
+1.2's byte for byte. The netlist, the SPEF, the GDS and the timing views
+change, because the spares and their tie nets are new, so a top built with
+release 1.2 must take the views of release 1.3 from ``make handoff``. Those
+of release 1.2 come from ``make handoff-1.2``.
+
+Every group holds two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, an
+inverter and a buffer in two strengths, a scan flop and a clock gate, all
+RVT, with two tie-low cells that hold every spare input and one tie-high
+cell. Their outputs drive nothing. The groups stand on a 16 um grid over
+the core and beside the units where fixes are likely, so that every placed
+cell has one spare of each kind within 18 um along the wires. The spares
+add 267.6 um2 of cell area and about 0.34 uW of leakage at TT, and sign-off
+prices the block at 89.947 mW on the workload, against 89.944 mW for
+release 1.2. Timing at the ports and inside is release 1.2's within
+2 ps (run r19).
+
+A late fix is requested as a change to the function or the timing, and it
+is made on a copy of the routed release 1.3 database by metal and vias
+only. The fix takes spares from their ties, cuts the old gates' outputs and
+ties their inputs, and routes only the nets that it changes, with every
+other net held. Its own sign-off configuration keeps the base layers,
+ports, pins, pin order and outline of release 1.3, and the fix is accepted
+when that run passes and the base layers are unchanged. The rehearsal of
+such a fix (run r22) swapped one gate of each slice for a spare, rerouted
+6 nets on M1 to M4 and V1 to V3, and left every other layer as it was. A
+fix that adds a level of logic to the worst paths of output formatting,
+translate or the context loop does not fit their slack, and needs new base
+masks.
+
 Release 1.2
 -----------
 

@@ -894,7 +894,8 @@ the platform bars).
 One tie-low cell holds the 18 inputs of the logic gates and the other the 11
 inputs of the inverters, buffers, flop and clock gate, so that neither tie
 net carries more than about 20 fF against the cell's 46 fF limit. The
-tie-high cell drives nothing and gives a fix a constant 1 (an OAI22 with one
+tie-high cell drives a net of its own with no load yet, and gives a fix a
+constant 1 (an OAI22 with one
 input of one pair at 1 is a NOR2 of the other pair).
 
 We place 138 groups: 2,208 cells, 249.5 um2 of spares and 18.1 um2 of ties,
@@ -920,8 +921,9 @@ locked.
 The radius R is 18 um, measured along the wires (Manhattan). Within R of
 every placed cell of the block there is one spare of each kind, and the
 spare report measures that for every placed cell. The grid
-gives 16 um at the centre of a grid square, and legalization adds up to
-2 um. At SS, with the grade's derates, 18 um of M2 (the platform's 46 ohm
+gives 16 um at the centre of a grid square, and legalization adds the
+distance that a spare moves to its free site, 2 um in open rows and more
+beside the memories. At SS, with the grade's derates, 18 um of M2 (the platform's 46 ohm
 and 0.18 fF per um) adds 31.5 ps to a NAND2x1 driving an inverter, and
 8.4 ps to a BUFx6f. A fix takes a wire to its spare and one back, so a fix
 at the full radius with x1 gates costs about 60 ps of wire, and half that
@@ -997,7 +999,9 @@ incrementally around the kept wiring, and puts the fill back. Sign-off
 then compares the layout with the release 1.2 DEF, with ports, pins, pin
 order, outline, placement and the clock tree kept. Sign-off leaves filler
 cells out of the placement comparison and its counts, as it did for the
-release 1.1 ECO (run r14). The 276 tie nets are
+release 1.1 ECO (run r14). Its tree comparison counts the spare flops and
+clock gates as added registers and gates, so they are listed as excepted
+from it, with their clock pins on a tie-low net. The 276 tie nets are
 routed, and the router may move at most one pin-access via of a
 neighbour's net beside each group, as the release 1.1 ECO saw in run r13,
 so at most 414 nets are rerouted.

@@ -19,7 +19,7 @@ R13_FLOW_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN)/$(R13_VARIANT)
 R13_FLOW_LOGS = $(FLOW_WORK)/logs/asap7/$(DESIGN)/$(R13_VARIANT)
 R13_FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/$(DESIGN)/$(R13_VARIANT)
 
-R13_MAKE = $(R12_MAKE) R13_DIR=$(abspath $(R13_DIR))
+R13_MAKE = $(R12_MAKE) R13_DIR=$(abspath $(R13_DIR)) R13_INNER=1
 
 .PHONY: release-1.3 release-1.3-layout release-1.3-equivalence release-1.3-reports spare-report \
   handoff-1.2 picture-1.3
@@ -28,8 +28,10 @@ release-1.3: $(ECO_SOURCE)/design.json
 	$(R13_MAKE) release-1.3-layout
 
 # Stage
-# Run inside release 1.2's make: FLOW_RESULTS, FINAL_DIR, ORFS and THREADS
-# are that release's.
+# Defined inside release 1.2's make alone, where FLOW_RESULTS, FINAL_DIR,
+# ORFS and THREADS are that release's. In the top-level make the same rules
+# would edit release 1.0's database.
+ifdef R13_INNER
 release-1.3-layout: $(R13_DIR)/final/$(DESIGN).def $(R13_DIR)/final/$(DESIGN).v $(R13_DIR)/final/$(DESIGN).gds
 
 $(R13_DIR)/stamps/layout: FORCE $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).v
@@ -59,6 +61,7 @@ $(R13_FLOW_RESULTS)/6_final.spef: $(R13_FLOW_RESULTS)/6_final.odb ;
 $(R13_DIR)/final/$(DESIGN).%: $(R13_FLOW_RESULTS)/6_final.odb $(R13_FLOW_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
 	cp $(R13_FLOW_RESULTS)/6_final.$* $@
+endif
 
 # Equivalence
 include tools/release_1.3.mk
@@ -90,7 +93,7 @@ spare-report: release-1.3
 # Every placed cell must have a spare of each kind within the plan's radius
 # R along the wires (specification, Release 1.3).
 SPARE_RADIUS_UM := 18
-TYPICAL_RVT_LIB_FILES = $(filter %_RVT_TT_%,$(TYPICAL_LIB_FILES))
+TYPICAL_RVT_LIB_FILES = $(foreach unit,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(unit)_RVT_TT_nldm_*.lib*))
 
 .PHONY: spare-report-run
 spare-report-run: $(REPORT_DIR)/spare_report.pass
@@ -143,8 +146,9 @@ R13_REHEARSAL_LAYERS := MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7
 .PHONY: rehearsal rehearsal-layout
 rehearsal: release-1.3
 	$(R13_MAKE) rehearsal-layout
-	signoff run $(R13_REHEARSAL_CONFIG) --only logic,timing --out $(BUILD)/signoff/r13_rehearsal
+	signoff run $(R13_REHEARSAL_CONFIG) --only logic,timing -j 4 --out $(BUILD)/signoff/r13_rehearsal
 
+ifdef R13_INNER
 rehearsal-layout: $(R13_REHEARSAL_DIR)/final/$(DESIGN).v
 
 $(R13_REHEARSAL_DIR)/final/$(DESIGN).def: $(R13_DIR)/final/$(DESIGN).def flow_1.3/rehearsal.tcl flow_1.3/held_route.tcl \
@@ -176,3 +180,4 @@ $(R13_REHEARSAL_DIR)/final/$(DESIGN).v: $(R13_REHEARSAL_DIR)/final/$(DESIGN).def
 	  $(call open_script,flow_1.3/rehearsal_netlist.tcl,$(R13_REHEARSAL_WORK)/netlist.log)
 	python3 scripts/compare_netlists.py $(R13_DIR)/final/$(DESIGN).v $@ > $(R13_REHEARSAL_DIR)/netlist_compare.txt
 	cat $(R13_REHEARSAL_DIR)/netlist_compare.txt
+endif

@@ -9,7 +9,9 @@ set dbu [$block getDbUnitsPerMicron]
 # Group contents
 # Kinds follow the fix model of the specification (Release 1.3, Plan). Tie
 # net "a" holds the logic gates' 18 inputs and tie net "b" the 11 inputs of
-# the inverters, buffers, flop and clock gate.
+# the inverters, buffers, flop and clock gate. The tie-high cell drives a
+# net of its own, which a fix extends, since sign-off takes a cell without
+# a net for fill.
 set group_cells {
   nand2_0  NAND2x1_ASAP7_75t_R  a
   nand2_1  NAND2x1_ASAP7_75t_R  a
@@ -161,7 +163,9 @@ foreach point $points {
     lappend new_cells $tie
     lappend tie_nets $net
   }
-  lappend new_cells [odb::dbInst_create $block [$db findMaster $tie_high] ${prefix}_tiehi]
+  set high [odb::dbInst_create $block [$db findMaster $tie_high] ${prefix}_tiehi]
+  [$high findITerm H] connect [odb::dbNet_create $block ${prefix}_high]
+  lappend new_cells $high
   foreach {kind master side} $group_cells {
     set cell [odb::dbInst_create $block [$db findMaster $master] ${prefix}_$kind]
     foreach iterm [$cell getITerms] {

@@ -21,19 +21,21 @@ set height [expr {int(ceil([$die dy] * $scale))}]
 set origin_x [$die xMin]
 set origin_y [$die yMin]
 
-# Palette: background, four shades of cell cover, macro, macro edge, trunk, die edge
+# Palette: background, four shades of cell cover, macro, macro edge, trunk, die edge, spare
 set palette {
   255 255 255
   232 232 232  212 212 212  190 190 190  165 165 165
   120 160 205  40 80 140
   215 25 30
   60 60 60
+  0 150 60
 }
 set cover_shades 4
 set macro_color 5
 set macro_edge 6
 set trunk_color 7
 set die_edge 8
+set spare_color 9
 
 set pixels [lrepeat [expr {$width * $height}] 0]
 
@@ -195,6 +197,26 @@ foreach net $trunks {
   }
 }
 
+# Spares
+# Marked where PICTURE_SPARES matches instance names, each cell as a dot of
+# three pixels so that a group shows at this scale.
+set spares 0
+if {[info exists ::env(PICTURE_SPARES)]} {
+  set dot [expr {1.5 / $scale}]
+  foreach inst [$block getInsts] {
+    if {[string match $::env(PICTURE_SPARES) [$inst getName]]} {
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      fill [list [expr {$x - $dot}] [expr {$y - $dot}] [expr {$x + $dot}] [expr {$y + $dot}]] $spare_color
+      incr spares
+    }
+  }
+  if {$spares == 0} {
+    error "no instance matches $::env(PICTURE_SPARES)"
+  }
+}
+
 outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] $die_edge
 
 # Indexed PNG
@@ -215,5 +237,5 @@ append png [chunk IEND ""]
 set handle [open $::env(PICTURE_PNG) wb]
 puts -nonewline $handle $png
 close $handle
-puts "picture $::env(PICTURE_PNG): $width x $height pixels, [llength $macros] macros, [llength $trunks] trunk nets"
+puts "picture $::env(PICTURE_PNG): $width x $height pixels, [llength $macros] macros, [llength $trunks] trunk nets, $spares spares marked"
 exit

@@ -395,19 +395,24 @@ $(HANDOFF_CHECK_DIR)/sdc_%.pass: $(HANDOFF_DIR)/$(DESIGN).%.sdc $(HANDOFF_DIR)/$
 # Sign-off
 # Release 1.0 and release 1.2 are rebuilt side by side as their inputs
 # require, from synthesis to the GDS, and then the ECO of release 1.1 on
-# release 1.0. The sign-off command runs on the three configurations, one
-# after the other, and the reports and hand-off views on the three layouts.
-# The target fails if any of them fails. A sign-off line must not share a
-# line with $(MAKE), which make runs even under -n.
+# release 1.0 and the spares of release 1.3 on release 1.2. The sign-off
+# command runs on the four configurations with the release bars, one after
+# the other, and the reports and hand-off views on the four layouts. The
+# target fails if any of them fails. A sign-off line must not share a line
+# with $(MAKE), which make runs even under -n.
+SIGNOFF_JOBS ?= 12
+
 signoff:
 	$(MAKE) --no-print-directory -j2 final release-1.2
-	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory -j2 eco release-1.3
 	@mkdir -p $(REPORT_DIR)
 	@rm -f $(REPORT_DIR)/signoff.failed
-	signoff run $(SIGNOFF_CONFIG) || touch $(REPORT_DIR)/signoff.failed
-	signoff run $(ECO_SIGNOFF_CONFIG) || touch $(REPORT_DIR)/signoff.failed
-	signoff run $(R12_SIGNOFF_CONFIG) || touch $(REPORT_DIR)/signoff.failed
-	$(MAKE) --no-print-directory -k reports eco-reports release-1.2-reports handoff handoff-1.1 handoff-1.0
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) || touch $(REPORT_DIR)/signoff.failed
+	signoff run $(ECO_SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) || touch $(REPORT_DIR)/signoff.failed
+	signoff run $(R12_SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) || touch $(REPORT_DIR)/signoff.failed
+	signoff run $(R13_SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) || touch $(REPORT_DIR)/signoff.failed
+	$(MAKE) --no-print-directory -k reports eco-reports release-1.2-reports release-1.3-reports \
+	  handoff handoff-1.2 handoff-1.1 handoff-1.0
 	@test ! -e $(REPORT_DIR)/signoff.failed || { echo "signoff run failed"; exit 1; }
 
 clean-reports:

@@ -13,10 +13,14 @@ synth = "$build/release_1.2/synth/qpx_engine.v"
 def = "$build/release_1.3/final/qpx_engine.def"
 gds = "$build/release_1.3/final/qpx_engine.gds"
 
-# Every start cell, the tree and the abstract stay as release 1.2 has them
+# Every start cell, the tree and the abstract stay as release 1.2 has them.
+# The spare flops and clock gates are registers and gates that the tree
+# check counts as added, though their clock pins sit on a tie-low net.
 [frozen]
 start = "$build/release_1.2/final/qpx_engine.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["spare_*_flop", "spare_*_gate"]
+reason = "spare flops and clock gates, clock pin tied low, on no clock net"
 
 # Spares: 138 groups of 16 cells, none of the start's moved, removed or resized
 [[goal]]
@@ -42,10 +46,10 @@ max = 0
 figure = "nets_rerouted"
 max = 414
 
-# Release 1.2's 11,198.4 um2 plus the spares' 249.5 and the ties' 18.1 um2
+# Release 1.2's 11,198.43 um2 plus the spares' 249.49 and the ties' 18.11 um2
 [[goal]]
 figure = "cell_area_um2"
-max = 11466.0
+max = 11466.04
 
 # At most 1% above release 1.2's 89.944 mW
 [[goal]]
