@@ -159,9 +159,19 @@ if {[catch {read_sdc $env(CHECK_SDC)} message]} {
   foreach clock [all_clocks] {
     incr clocked [llength [all_registers -edge_triggered -clock $clock]]
   }
+  # Spare flops, whose clock pin sits on a tie-low cell, are counted apart
+  set spares 0
+  foreach register [all_registers -edge_triggered] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet [get_full_name $register]/CLK]]] {
+      if {[get_property $pin direction] eq "output"
+          && [string match TIELO* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        incr spares
+      }
+    }
+  }
   set named [lsort [lmap clock [all_clocks] {get_name $clock}]]
-  verdict [expr {$named eq [lsort $env(CHECK_CLOCKS)] && $clocked >= $reached}] \
-    "clocks: [join $clock_text {, }], $clocked clock pins on $reached registers"
+  verdict [expr {$named eq [lsort $env(CHECK_CLOCKS)] && $clocked + $spares >= $reached}] \
+    "clocks: [join $clock_text {, }], $clocked clock pins on $reached registers, $spares spare flops with the clock pin tied low"
 }
 
 if {$failed > 0} {

@@ -147,11 +147,28 @@ proc shift_source {net cells} {
   }
 }
 
+proc tie_low_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 if {$mode eq "shift"} {
   set following [dict create]
   set scan_flops 0
+  set spare_flops 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm SI] eq "NULL"} {
+      continue
+    }
+
+    # A spare flop has its scan input on a tie-low cell and is in no chain
+    set si_net [[$inst findITerm SI] getNet]
+    if {$si_net ne "NULL" && [tie_low_net $si_net]} {
+      incr spare_flops
       continue
     }
     incr scan_flops
@@ -224,6 +241,7 @@ if {$mode eq "shift"} {
   if {$chained != $scan_flops} {
     error "clock tree: the chains hold $chained flops of the database's $scan_flops"
   }
+  puts "scan flops $scan_flops in $chain_count chains, and $spare_flops spare flops with the scan input tied low"
 }
 
 # Latency of a sink, midway between its early and late rising arrival, as

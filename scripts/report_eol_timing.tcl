@@ -114,7 +114,28 @@ foreach clock [all_clocks] {
   }
 }
 set clocked [dict size $reached]
-verdict [expr {$clocked >= $registers}] "clocked registers: $clocked of $registers"
+
+# A spare flop's clock pin sits on a tie-low cell until a fix clocks it, so
+# it is counted apart, and only there.
+set spares 0
+foreach register [all_registers -edge_triggered] {
+  set name [get_full_name $register]
+  if {[dict exists $reached $name]} {
+    continue
+  }
+  set clock_pin [get_pins -quiet $name/CLK]
+  if {$clock_pin eq ""} {
+    continue
+  }
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $clock_pin]] {
+    if {[get_property $pin direction] eq "output"
+        && [string match TIELO* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      incr spares
+    }
+  }
+}
+verdict [expr {$clocked + $spares >= $registers}] \
+  "clocked registers: $clocked of $registers, and $spares spare flops with the clock pin tied low"
 puts ""
 
 # Clock insertion delay
