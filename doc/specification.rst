@@ -1025,3 +1025,64 @@ pins, pin order and outline of release 1.3, and runs the logic and timing
 checks. It rehearses a gate swap only. A fix with a spare flop or the
 spare clock gate, a chain cut or a clock net is not rehearsed, and the
 wiring of the rehearsal gets no design-rule or layout check.
+
+Outcome
+~~~~~~~
+
+The stage placed the 138 groups as planned, with two changes from the
+first trial and the first sign-off run (run r19). Groups whose grid point
+lies in a link unit's strip join the strip's group, since the legalizer
+had moved them out of the strips by up to 16 um. The tie-high cells drive
+nets of their own, since sign-off takes a cell without a net for fill and
+counted only 15 cells a group. Legalization moved a spare at most 5.5 um,
+and 118 of them more than 2 um, all beside the memories. The spare report
+measures every placed cell within 17.4 um of a spare of each kind, the
+worst being the flop.
+
+Sign-off of release 1.3 against release 1.2 (runs r19 and r17):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Placed cells
+     - 64,747
+     - 66,955 (2,208 added, none moved, removed or resized)
+   * - Cell area (um2)
+     - 11,198.4
+     - 11,466.0 (spares 249.5, ties 18.1)
+   * - Sign-off power (mW)
+     - 89.944
+     - 89.947
+   * - of which standard cells (mW)
+     - 30.495
+     - 30.498
+   * - Setup at SS / TT / FF, functional (ps)
+     - +43.4 / +207.0 / +281.4
+     - +43.4 / +205.4 / +282.0
+   * - Setup at SS / TT / FF, shift (ps)
+     - +883.7 / +987.0 / +1,042.8
+     - +883.7 / +987.0 / +1,042.8
+   * - Hold at SS / TT / FF, functional (ps)
+     - +34.4 / +19.1 / +8.3
+     - +34.4 / +19.1 / +8.9
+   * - Hold at SS / TT / FF, shift (ps)
+     - +34.4 / +19.1 / +9.1
+     - +34.4 / +19.1 / +10.0
+   * - Wire length (um)
+     - 684,657
+     - 685,992
+   * - Nets rerouted
+     - a new layout
+     - 401 (276 tie nets, 125 neighbours, no clock net)
+   * - IR drop
+     - 0.753%
+     - 0.753%
+
+The rehearsal (run r22) swapped a BUFx2 in slice 0 and an INVx1 in slice 1
+for the spare BUFx6f and INVx4 beside them, rerouted only the 6 changed
+nets on M1 to M4, and passed sign-off's logic and timing checks with the
+base layers held. No NAND2 or NOR2 of the two cones had a free spare of
+its kind within 5 um, so the rehearsal did not swap a two-input gate.
