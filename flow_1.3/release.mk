@@ -67,7 +67,10 @@ endif
 include tools/release_1.3.mk
 
 release-1.3-equivalence: $(ECO_SOURCE)/design.json
-	$(R13_MAKE) $(R13_EQUIVALENCE_PASS)
+	$(R13_MAKE) release-1.3-proof
+
+.PHONY: release-1.3-proof
+release-1.3-proof: $(R13_EQUIVALENCE_PASS)
 
 # Frozen check and equivalence for CI
 # The stage runs on release 1.2's routed database, which CI builds for that
