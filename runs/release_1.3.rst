@@ -29,8 +29,11 @@ and the grade's derates:
 
 The script fails, and the failure stands: it finds no timed path into the
 registers of the ingress buffers and output queues, although sign-off
-times them, so the plan gives no slack for the link units. The cause was
-not found. The worst figure, 32.7 ps, lies 10.7 ps below sign-off's worst
+times them, so the plan gives no slack for the link units. Those registers
+hang behind the always-enabled port gates, whose enable is a tie-high
+cell, and the timer passes no rising edge through a clock gate whose
+enable is held at 1 (a probe on ``head_data[0]`` of slice 0's IB buffer
+found no path). The worst figure, 32.7 ps, lies 10.7 ps below sign-off's worst
 path on the same layout (finding X4).
 
 A test cell of 18 um of M2 at SS with the grade's derates, driven by a
@@ -195,6 +198,119 @@ routing session held the clock nets as special nets, which carry no
 non-default rule, so the new wires were kept at the default spacing from
 the clock wires, not the rule's wider one. The two tie nets were rerouted
 whole.
+
+Run r21: ``make signoff`` from a clean checkout
+-----------------------------------------------
+
+A clean clone of commit acad1fe, with ``build`` linked to an empty folder
+and an empty home folder, ran ``make signoff`` once. It took 8,076 s (2 h
+15 min) and ended with exit 0. The four layouts were rebuilt in the first
+three minutes, with the checksums of runs r15, r17 and r19:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - DEF
+     - Netlist
+     - ``--release`` run
+   * - 1.0
+     - 3141589d
+     - f3d4afa4
+     - SIGNOFF PASS qpx_engine: 28 passed
+   * - 1.1
+     - 1a7c4e92
+     - 7bf18445
+     - SIGNOFF PASS qpx_engine_eco1: 29 passed
+   * - 1.2
+     - fca8a084
+     - 52e618e2
+     - SIGNOFF PASS qpx_engine_r12: 29 passed
+   * - 1.3
+     - 2bb63b78
+     - 623cfaa8
+     - SIGNOFF PASS qpx_engine_r13: 29 passed
+
+.. code-block:: none
+
+    PASS  frozen       7 of 7 items passed, 257 s
+    PASS  drc          3 of 3 items passed, 1024 s
+    PASS  goals        25 of 25 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS qpx_engine_r13: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The lock check was not applicable in that clone, which lay outside the
+project's workspace; it passed in the working tree (run r19). The reports,
+the spare report and the hand-off view checks of all four layouts then ran,
+and the log holds no FAIL line. On release 1.3:
+
+.. code-block:: none
+
+    PASS slvt_share 2.1 % of 66517 cells, limit 32 %
+    PASS idle_power 8.8 % of full load (standard cells, 2.694 of 30.766 mW), limit 15 %
+    PASS gated_flops 99.0 % of 15757 flops, at least 90 %
+    SCAN PASS: 16 chains
+    PASS hold_buffers 1098, at most 2169
+    PASS spare_report 138 groups, 11 kinds within R 18 um of 64747 cells, in 4.0 s
+    PASS abstract: build/handoff/qpx_engine.lef equals release 1.2's
+
+The idle-power report counts the 138 spare flops and 138 spare clock gates
+apart, and the end-of-life, clock-tree and netlist-view checks print them
+apart too. Those three checks had failed on the spare flops before they
+learned to (commit d05e16d). The abstract comparison fails on a copy of the
+LEF with one pin rectangle changed.
+
+Before and after
+----------------
+
+Power is at TT in the idle-power report's windows; the other figures are
+sign-off's (runs r17 and r21).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Placed cells
+     - 64,747
+     - 66,955
+   * - Spares by kind
+     - none
+     - 276 NAND2, 276 NOR2, 138 each of AOI22, OAI22, XOR2, INVx1, INVx4, BUFx2, BUFx6f, SDFHx1 and ICGx3; 276 TIELO and 138 TIEHI
+   * - Cell area (um2)
+     - 11,198.4
+     - 11,466.0
+   * - Spares' and ties' area (um2)
+     - 0
+     - 249.5 and 18.1
+   * - Standard-cell power at full load and idle (mW, TT)
+     - 30.762, 2.693
+     - 30.766, 2.694
+   * - Sign-off power (mW)
+     - 89.944
+     - 89.947
+   * - Setup SS / TT / FF, functional (ps)
+     - +43.4 / +207.0 / +281.4
+     - +43.4 / +205.4 / +282.0
+   * - Hold SS / TT / FF, functional (ps)
+     - +34.4 / +19.1 / +8.3
+     - +34.4 / +19.1 / +8.9
+   * - Setup SS / TT / FF, shift (ps)
+     - +883.7 / +987.0 / +1,042.8
+     - +883.7 / +987.0 / +1,042.8
+   * - Hold SS / TT / FF, shift (ps)
+     - +34.4 / +19.1 / +9.1
+     - +34.4 / +19.1 / +10.0
+   * - Wire length (um)
+     - 684,657
+     - 685,992
+   * - Nets rerouted
+     - a new layout
+     - 401
+   * - IR drop
+     - 0.753%
+     - 0.753%
 
 Not run
 -------

@@ -190,3 +190,53 @@ stage.
      - 0
      - 11,198
      - release_1.2.rst
+   * - r18
+     - 4c1e913, layout of r17
+     - worst setup slack by unit for the spare plan, flow's extraction
+     - +32.7 (translate)
+     - 0
+     - not run
+     - 0
+     - not run
+     - 11,198
+     - release_1.3.rst
+   * - r19
+     - d0f58c2 to c1a1f34
+     - release 1.3 spares stage, two trial layouts, sign-off (first run failed three items), sign-off with --record
+     - +43.4
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 11,466
+     - release_1.3.rst
+   * - r20
+     - layout of c1a1f34
+     - release 1.3 drc draws with --seed
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - 11,466
+     - drc_coverage_1.3.rst
+   * - r21
+     - acad1fe, clean checkout
+     - ``make signoff``: four releases to GDS, sign-off with --release, reports, spare report, hand-off views
+     - +43.4
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 11,466
+     - release_1.3.rst
+   * - r22
+     - layout of c1a1f34
+     - rehearsal of a metal-only fix, sign-off logic and timing
+     - +43.4
+     - 0
+     - +8.9 (FF)
+     - 0
+     - not run
+     - 11,466
+     - release_1.3.rst
