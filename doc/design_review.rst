@@ -544,9 +544,11 @@ clock structure, and that change was reviewed on its own (P rows).
      - The drc check drew 84 of the 418 windows of release 1.2, the layout
        that shipped.
      - moderate
-     - Release 1.3 replaces it, and its layout is drawn until five draws
-       in a row add no window. Release 1.2 keeps its default draw.
-     - design-rule coverage of release 1.3, run r20
+     - Release 1.3 replaces it, and its layout was drawn 40 times, which
+       covered 337 of 418 windows. The rule of five draws in a row without
+       a new window was not reached, so 81 windows stay undrawn. Release
+       1.2 keeps its default draw.
+     - design-rule coverage of release 1.3, run r20; open
    * - U2
      - ``make signoff`` with every release had not been run from a clean
        checkout; the claim rested on its parts.

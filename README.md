@@ -12,59 +12,63 @@ per cycle. A register port on its own clock installs, tears down and reads
 back pairs. The block is one flat hard macro on ASAP7, closed at 850 MHz at
 the ten-year grade.
 
-The block has three releases. Release 1.0 is the first closure. Release 1.1
+The block has four releases. Release 1.0 is the first closure. Release 1.1
 is release 1.0 with one ECO: reliable-connection opcode 0x15 is reserved, and
 a descriptor that carries it now takes the slow path, where release 1.0
 translated it (see [eco/op15_slow_path](eco/op15_slow_path/README.rst)).
 Release 1.2 is a new layout of the release 1.1 function with the same
 outline, pins and ports, laid out for lower power and area by the flow in
-`flow_1.2/` (specification, *Release 1.2*).
+`flow_1.2/` (specification, *Release 1.2*). Release 1.3 is the release 1.2
+layout with 138 groups of spare cells in its free sites, put in by
+`flow_1.3/spares.tcl` without moving any cell, so that a late fix can be
+made in metal and vias alone (specification, *Release 1.3*).
 
-<img src="runs/layout_1.2.png" alt="Routed block of release 1.2: memories in blue, standard-cell density in grey, clock tree in red" width="360">
+<img src="runs/layout_1.3.png" alt="Routed block of release 1.3: memories in blue, standard-cell density in grey, clock tree in red, spare cells in green" width="360">
 
 ## Targets and results
 
-The figures of release 1.2 come from `signoff run
-signoff/qpx_engine_r12.toml --release` on the layout built from commit
-2add9a3, whose layout is that of 419d817 (run r17) and from the project's reports on that layout; those of
-release 1.1 from its release run on a clean checkout of commit 4788b82 (run
-r15). See [runs/release_1.2.rst](runs/release_1.2.rst) and
-[runs/release_1.1.rst](runs/release_1.1.rst). The memory has a typical-only
+The figures of release 1.3 come from its release run, `signoff run
+signoff/qpx_engine_r13.toml --release`, inside `make signoff` from a clean
+checkout of commit acad1fe (run r21), whose layout has the checksums of the
+layout built at c1a1f34 (run r19), and from the project's reports on that
+layout. Those of release 1.2 come from its release run on the layout of
+419d817 (run r17). See [runs/release_1.3.rst](runs/release_1.3.rst) and
+[runs/release_1.2.rst](runs/release_1.2.rst). The memory has a typical-only
 timing view, so every path that touches it is an estimate.
 
-Release 1.2 is signed off: its release run ended in **SIGNOFF PASS**, 30
-passed, with nothing open (record 23 of 23, goals 9 of 9). A first release
-run had failed the record check alone, because the figure of the goal on
-standard-cell power was added after the figures were recorded. Release 1.1
-stays signed off (run r15).
+Release 1.3 is signed off: its release run ended in **SIGNOFF PASS**, 29
+passed, with nothing open (goals 25 of 25, record 23 of 23, frozen 7 of 7).
+In the same run of `make signoff`, on the same build, the configurations of
+releases 1.0, 1.1 and 1.2 gave SIGNOFF PASS with `--release` (28, 29 and 29
+passed). The lock check was not applicable in that clean checkout, which
+had no lock folder beside it; on the working tree it passed (run r19).
 
-| Target | Requirement | Release 1.2 | Release 1.1 | Source |
+| Target | Requirement | Release 1.3 | Release 1.2 | Source |
 |---|---|---|---|---|
-| Core clock | 850 MHz at SS 0.63 V 100 C, hold also at FF | setup +43.4 ps at SS; hold +8.3 ps at FF, +34.4 ps at SS | setup +98.6 ps; hold +7.6 ps at FF, +27.6 ps at SS | release runs |
-| Modes | functional and scan shift at 100 MHz | both at SS, TT and FF; shift setup +883.7 ps, shift hold +9.1 ps at FF | shift setup +937.1 ps, hold +7.6 ps at FF | release runs |
-| Clock uncertainty, port budgets | 35/8 ps; IB 470 ps, Ethernet 590 ps, register port and scan 4 ns | met at every corner; port skew 22.8 ps at SS (limit 58.8) | port skew 10.6 ps | release runs |
-| Clock tree | trunk on M5 to M7 | insertion 263.3 ps at SS, skew 39.1 ps; 499 of 499 trunk nets on M5 to M7 | 258.9 ps, 30.4 ps; 469 of 469 trunk nets | release runs, clock-layer report |
-| Grade | 4% aging, 150 ps data and 80 ps clock slew | 135.1 ps data, 66.5 ps clock at SS | 130.7 ps data, 69.4 ps clock | end-of-life report |
+| Core clock | 850 MHz at SS 0.63 V 100 C, hold also at FF | setup +43.4 ps at SS; hold +8.9 ps at FF, +34.4 ps at SS | setup +43.4 ps; hold +8.3 ps at FF, +34.4 ps at SS | sign-off runs |
+| Modes | functional and scan shift at 100 MHz | both at SS, TT and FF; shift setup +883.7 ps, shift hold +10.0 ps at FF | shift setup +883.7 ps, hold +9.1 ps at FF | sign-off runs |
+| Clock uncertainty, port budgets | 35/8 ps; IB 470 ps, Ethernet 590 ps, register port and scan 4 ns | met at every corner; port skew 22.8 ps at SS (limit 58.8) | port skew 22.8 ps | sign-off runs |
+| Clock tree | trunk on M5 to M7 | release 1.2's tree: insertion 263.3 ps at SS, skew 39.1 ps; 499 of 499 trunk nets on M5 to M7 | the same | sign-off runs, clock-layer report |
+| Grade | 4% aging, 150 ps data and 80 ps clock slew | 135.1 ps data, 66.5 ps clock at SS | 135.1 ps, 66.5 ps | end-of-life report |
 | Latency, throughput | at most 8 cycles; one descriptor per cycle per slice | 7 cycles; 100 per 100 cycles | the same | testbench |
-| Outline, layers | aspect 1:1 to 1.4:1, 53% start, at most 41,500 um2; signals M1 to M7 | 185.652 x 217.08 um, the pins and their order of release 1.1 (frozen check) | 185.652 x 217.08 um | release run 1.2 |
-| Vt mix | SLVT at most 32% | 2.1% SLVT, 90.6% RVT | 5.0% SLVT | Vt mix report |
-| Idle power | at most 15% of full load, 90% of flops gated | 8.8%, 99.0% of flops gated | 11.1%, 93.9% | idle-power report |
-| Static IR drop | 3% per rail | 0.753% | 0.754% | release runs |
-| DRC, LVS | no violation beyond a stock block's | 0 router and 0 DRC violations; LVS clean; one draw of 84 of 418 windows | 0 and 0; 33 draws cover 345 of 418 windows | release runs, drc draws |
+| Outline, pins, abstract | release 1.2's, for a drop-in | outline, pins, pin order, ports, placement and tree of release 1.2 (frozen check); LEF abstract equal to release 1.2's | those of release 1.1 (frozen check) | sign-off runs, `make handoff` |
+| Vt mix | SLVT at most 32% | 2.1% SLVT | 2.1% SLVT | Vt mix report |
+| Idle power | at most 15% of full load, 90% of flops gated | 8.8%, 99.0% of the block's 15,757 flops gated (138 spare flops counted apart) | 8.8%, 99.0% | idle-power report |
+| Static IR drop | 3% per rail | 0.753% | 0.753% | sign-off runs |
+| DRC, LVS | no violation beyond a stock block's | 0 router and 0 DRC violations; LVS clean; 40 draws cover 337 of 418 windows | 0 and 0; one draw of 84 of 418 windows | sign-off runs, drc draws |
 
-Release 1.2 was laid out to recover power and area against release 1.1, on
-the same workload:
+Release 1.3 adds spares and keeps release 1.2's closure:
 
-| Recovery target | Bar | Release 1.2 | Release 1.1 | Met | Source |
-|---|---|---|---|---|---|
-| Standard-cell power at full load (TT, report window) | at least 10% below 34.691 mW | 30.762 mW (-11.3%) | 34.691 mW | yes | idle-power report |
-| Standard-cell power at idle | at least 10% below 3.849 mW | 2.693 mW (-30.0%) | 3.849 mW | yes | idle-power report |
-| Sign-off `power_mw` | below 93.9997 mW | 89.944 mW (standard cells 30.495) | 93.9997 mW (34.405) | yes | release runs |
-| Cell area | at most 11,253.8 um2 (3% below) | 11,198.4 um2 (-3.5%) | 11,601.9 um2 | yes | release runs |
-| Hold buffers | at most 2,169 (half of 4,338) | 1,098 | 4,338 | yes | power-groups report |
-| Hold at FF | at least +7.6 ps | +8.3 ps functional, +9.1 ps shift | +7.6 ps | yes | release runs |
-| Setup at SS | at least 0 | +43.4 ps (55.2 ps traded; 26.3 at TT, 23.4 at FF) | +98.6 ps | yes | release runs |
-| SLVT | at most 32% | 2.1% SLVT, 90.6% RVT | 5.0% | yes | Vt mix report |
+| Spare target | Bar | Release 1.3 | Met | Source |
+|---|---|---|---|---|
+| Cells added, moved, removed, resized | 2,208 added (138 groups of 16), none moved, removed or resized | 2,208, 0, 0, 0 | yes | sign-off frozen check |
+| Spare and tie area | 1% to 3% of 11,198.4 um2 | 249.5 + 18.1 = 267.6 um2 (2.4%) | yes | spare report |
+| Radius | one spare of each kind within 18 um of every placed cell | at most 17.4 um (flop), 16.9 um (strong inverter) | yes | spare report |
+| Cell area | at most 11,466.04 um2 | 11,466.03 um2 | yes | sign-off runs |
+| Sign-off `power_mw` | at most 1% above 89.944 mW | 89.947 mW (standard cells 30.498) | yes | sign-off runs |
+| Timing against release 1.2 | no figure worse by more than 5 ps; hold at FF at least +7.6 ps | worst change -1.6 ps (setup at TT); hold at FF +8.9 and +10.0 ps | yes | sign-off runs |
+| Nets rerouted | at most 414 | 401: 276 tie nets and 125 neighbours, none a clock net | yes | sign-off frozen check |
+| Metal-only fix, rehearsed | logic and timing pass with the base layers held | one gate a slice swapped for a spare; 6 nets rerouted on M1 to M4; logic and timing pass | yes | rehearsal, run r22 |
 
 ## Releases
 
@@ -75,14 +79,16 @@ configuration and its record.
 |---|---|---|---|---|---|
 | 1.0 | c6abb7b, with the layout of ae7ca23 | `signoff/qpx_engine.toml` | `build/final/` | `make handoff-1.0` | [runs/release_1.0.rst](runs/release_1.0.rst) |
 | 1.1 | 4788b82 | `signoff/qpx_engine_eco1.toml` | `build/eco/op15_slow_path/final/` | `make handoff-1.1` | [runs/release_1.1.rst](runs/release_1.1.rst) |
-| 1.2 | 2add9a3 | `signoff/qpx_engine_r12.toml` | `build/release_1.2/final/` | `make handoff` | [runs/release_1.2.rst](runs/release_1.2.rst) |
+| 1.2 | 2add9a3 | `signoff/qpx_engine_r12.toml` | `build/release_1.2/final/` | `make handoff-1.2` | [runs/release_1.2.rst](runs/release_1.2.rst) |
+| 1.3 | acad1fe, with the layout of c1a1f34 | `signoff/qpx_engine_r13.toml` | `build/release_1.3/final/` | `make handoff` | [runs/release_1.3.rst](runs/release_1.3.rst) |
 
-Releases 1.0 and 1.1 stay buildable. Their RTL, testbench, constraints and
-flow scripts are frozen, and a clean checkout of commit 419d817 rebuilt both
-layouts with `make final eco` to the DEF and netlist checksums of run r15
-(1.0: 3141589d and f3d4afa4; 1.1: 1a7c4e92 and 7bf18445). On the build that
-holds those layouts and release 1.2's, both configurations give SIGNOFF PASS
-with `--release` at commit 9cbd651 (29 and 30 passed).
+Releases 1.0, 1.1 and 1.2 stay buildable. Their RTL, testbench, constraints
+and flow scripts are frozen. `make signoff` from a clean checkout of
+acad1fe with an empty build folder (run r21) rebuilt all four layouts to
+the DEF and netlist checksums of runs r15, r17 and r19 (1.0: 3141589d and
+f3d4afa4; 1.1: 1a7c4e92 and 7bf18445; 1.2: fca8a084 and 52e618e2; 1.3:
+2bb63b78 and 623cfaa8), and gave SIGNOFF PASS with `--release` on all four
+configurations.
 
 ## Using the repository
 
@@ -95,14 +101,17 @@ layout flow through placement with its constraint and floorplan checks, the
 equivalence check of the synthesized, placed and final netlists against the
 RTL, the early sign-off of the placed block, the four-state reset check, and
 sign-off of the ECO's patched RTL and testbench (lock, design, testbench,
-coverage, mutants), and for release 1.2 its flow through placement with the
-same checks, its early sign-off and the equivalence of its synthesized,
-placed and final netlists against the patched RTL. It ends with a line
-`N passed, N failed`. From a clean checkout of commit 71d886a with an empty
-home folder it took 28 minutes (8 passed, 0 failed), over the 20 minutes
-that CI aims at. Release 1.2 adds its own layout to placement and to the
-GDS for its three proofs, about 14 minutes, because its function and flow
-differ from release 1.0's and CI is to cover it as it covers release 1.0.
+coverage, mutants). For release 1.2 it runs its flow through placement with
+the same checks, its early sign-off and the equivalence of its synthesized,
+placed and final netlists against the patched RTL, and for release 1.3 the
+spares stage on release 1.2's routed database, sign-off's frozen check of
+the result against release 1.2 and the proof of its final netlist against
+the patched RTL. It ends with a line `N passed, N failed`. From a clean checkout
+of commit 61f387f with an empty home folder, `.ci/run` took 1,468 s, about
+24 minutes (10 passed, 0 failed), while three design-rule draws ran beside
+it. That is within the 40 minutes allowed for CI with release 1.3, and over
+the 20 minutes that CI first aimed at, because releases 1.2 and 1.3 add
+their own layout and proofs.
 
 | Target | What it does |
 |---|---|
@@ -111,10 +120,12 @@ differ from release 1.0's and CI is to cover it as it covers release 1.0.
 | `make equivalence`, `make eco-equivalence` | the synthesized, placed and final netlists of release 1.0 against its RTL; the patched synthesis and the ECO's final netlist against the patched RTL |
 | `make reports`, `make eco-reports` | Vt mix, starting utilization, clock-layer report, clock-tree report, end-of-life timing report, idle power and scan shift simulation, on the layout of release 1.0 and of release 1.1 |
 | `make release-1.2`, `make release-1.2-equivalence`, `make release-1.2-reports` | the release 1.2 layout under `build/release_1.2/`, its proofs against the patched RTL, and the reports on it, with the power by kind of cell (`power-groups`) |
-| `make handoff`, `make handoff-1.1`, `make handoff-1.0` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of release 1.2 under `build/handoff/`, of release 1.1 under `build/handoff_1.1/` or of release 1.0 under `build/handoff_1.0/`, each checked against its layout |
-| `make signoff` | releases 1.0 and 1.2 built side by side and 1.1 on 1.0, the sign-off command on the three configurations, the reports on the three layouts and the views of all three |
+| `make release-1.3`, `make release-1.3-equivalence`, `make release-1.3-reports`, `make spare-report` | the spares stage on the routed release 1.2 database, to GDS under `build/release_1.3/`, the proof of its final netlist against the patched RTL, the reports on it, and the spare report alone |
+| `make rehearsal` | the metal-only fix rehearsed on a copy of release 1.3 under `build/release_1.3/rehearsal/`, and sign-off's logic and timing checks on it |
+| `make handoff`, `make handoff-1.2`, `make handoff-1.1`, `make handoff-1.0` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of release 1.3 under `build/handoff/` (its LEF compared with release 1.2's), of release 1.2 under `build/handoff_1.2/`, of release 1.1 under `build/handoff_1.1/` or of release 1.0 under `build/handoff_1.0/`, each checked against its layout |
+| `make signoff` | releases 1.0 and 1.2 built side by side, then 1.1 on 1.0 and 1.3 on 1.2, the sign-off command with `--release` on the four configurations, the reports and spare report on the layouts and the views of all four |
 | `make model` | the protocol and pipeline model checks (outside CI; needs Debian's `rumur`) |
-| `make picture`, `make picture-1.2` | the layout pictures of release 1.0 and of release 1.2 (above) |
+| `make picture`, `make picture-1.2`, `make picture-1.3` | the layout pictures of release 1.0, of release 1.2 and of release 1.3 (above), in `runs/` |
 
 Needed tools: OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`,
 OpenROAD, Yosys, Verilator, KLayout, Python 3, GNU patch, the installed sign-off command
@@ -134,10 +145,11 @@ step. `build/` may be a link to a cache folder.
 | `constraints/` | the SDC of each mode |
 | `flow/` | the layout settings and the floorplan, pin, power, scan, clock, routing and ECO hooks of release 1.0 |
 | `flow_1.2/` | the release 1.2 configuration, which includes release 1.0's, and its hooks |
+| `flow_1.3/` | the spares stage of release 1.3 on release 1.2's routed database, its make rules, and the rehearsal's edit and held-wire routing |
 | `scripts/` | the grade generator, the flow checks, the report scripts and the ECO's netlist and window comparisons |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `eco/` | the ECO of release 1.1: its RTL and testbench patches, its script on the routed database and its record |
-| `signoff/` | the sign-off configurations of both releases, the settings they share, the locked limits and the open items |
+| `signoff/` | the sign-off configurations of the four releases and of the rehearsal, the settings they share, the locked limits and the open items |
 | `doc/` | specification, interface, integration notes, design review, model checking |
 | `runs/` | the run table, the run records, the sign-off figures and the layout picture |
 
@@ -167,20 +179,36 @@ straps are dense rather than sparse, for IR drop.
 
 Open items and known limits:
 
-- `make signoff` with all three releases has not been run from a clean
-  checkout. Its parts ran one by one on the working build (run r17).
-- Design-rule coverage is sampled. On the release 1.1 layout, 33 draws
-  cover 345 of the 418 windows, and the last twenty drew no more than seven
-  new windows each. All 73 windows that no draw reached lie over or beside
-  the memories, 40 of them wholly over one. On the release 1.2 layout only the default draw of 84 windows
-  has run. `scripts/drc_coverage.py` lists the draw that first covered each
-  window and fails while any window is undrawn
-  ([runs/drc_coverage_1.1.txt](runs/drc_coverage_1.1.txt),
-  [runs/drc_coverage_1.2.txt](runs/drc_coverage_1.2.txt)).
+- Design-rule coverage is sampled. On the release 1.3 layout, 40 draws
+  cover 337 of the 418 windows, and the stopping rule of five draws in a
+  row without a new window was not reached (three in a row at most). Of
+  the 81 undrawn windows, 54 lie wholly or partly under memories and 27 in
+  the sparse bands beside the link strips, and 17 of those hold spares
+  (208 spare cells in 15 groups). `scripts/drc_coverage.py` lists the draw
+  that first covered each window and fails while any window is undrawn
+  ([runs/drc_coverage_1.3.rst](runs/drc_coverage_1.3.rst)). Release 1.1
+  has 33 draws covering 345 windows
+  ([runs/drc_coverage_1.1.txt](runs/drc_coverage_1.1.txt)).
+- Release 1.2's layout keeps only the default draw of 84 windows (finding
+  U1, [runs/drc_coverage_1.2.txt](runs/drc_coverage_1.2.txt)). Release 1.3 has the same base layers with the spares added, so its
+  draws cover the same base.
+- The rehearsal swapped a buffer and an inverter, since no NAND2 or NOR2 of
+  the slow-path cones had a free spare of its kind within 5 um. A fix with a
+  spare flop, the spare clock gate, a chain cut or a clock net is not
+  rehearsed (finding X6), and the rehearsal's wiring got no design-rule or
+  layout check. Its held clock nets lost their wider spacing rule in the
+  routing session, so the new wires keep only the default spacing from
+  them.
+- A fix that adds a level of logic to the worst paths of output
+  formatting, translate or the context loop does not fit their slack and
+  needs new base masks (finding X3).
+- `scripts/unit_slack.tcl` finds no timed path into the ingress buffers and
+  output queues, which hang behind the always-enabled port gates, so it
+  fails and the plan gives no slack for the link units.
 - Release 1.2's 70 payload clock gates are cells of the layout, not of the
-  RTL, so the RTL testbench does not see them. The equivalence checks prove
-  them as enables.
-- Hold at FF has 8.3 ps of margin in release 1.2.
+  RTL, so the RTL testbench does not see them (finding U4). The equivalence
+  checks prove them as enables. Release 1.3 keeps them.
+- Hold at FF has 8.9 ps of margin in release 1.3.
 - The simulator targets of `tools/bench.mk` run the frozen release 1.0
   testbench. The patched testbench runs through sign-off.
 - Two rules of the pipeline model are not checked at a size that finishes
