@@ -355,6 +355,10 @@ release 1.1 function out again for power and area (specification, *Release
 flow was built, by a reviewer who had no part in it (W1 to W5). The plan
 then gained gates for the free-running ingress payloads, which change the
 clock structure, and that change was reviewed on its own (P rows).
+The spare plan of release 1.3 was written before the first run of its
+stage and read against the requirements by a reviewer who had no part in
+it, while that first trial ran (X rows). The findings of the review of
+release 1.2 are the U rows.
 
 .. list-table::
    :header-rows: 1
