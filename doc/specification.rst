@@ -1086,3 +1086,183 @@ for the spare BUFx6f and INVx4 beside them, rerouted only the 6 changed
 nets on M1 to M4, and passed sign-off's logic and timing checks with the
 base layers held. No NAND2 or NOR2 of the two cones had a free spare of
 its kind within 5 um, so the rehearsal did not swap a two-input gate.
+
+Release 1.4
+-----------
+
+Release 1.4 is the routed release 1.3 layout with one functional change,
+made from the spares by metal and vias alone. ``STATUS`` gains bit 1,
+``RESERVED_OP``, which is set by a write of ``COMMAND`` with operation 3 and
+cleared by writing 1 to it (interface document, *Register port*). The
+netlist keeps every cell of release 1.3 in its place, so the base masks, the
+pins and the LEF abstract do not change.
+
+Plan
+~~~~
+
+**Function.** One register is added to ``u_reg_port``. At the edge that
+starts a transfer (``start``, the port idle and ``reg_req`` high), a write
+of ``COMMAND`` with ``reg_wdata[13:12]`` equal to 3 sets it, and a write of
+``STATUS`` with ``reg_wdata[1]`` high clears it. The register-side reset
+clears it, and a read of ``STATUS`` returns it in bit 1. The change is the
+patch ``eco/reserved_op_flag``, applied after release 1.1's.
+
+**Nets of release 1.3 that the change reads.** Synthesis shares the decode
+of ``COMMAND`` and ``STATUS`` between the read and write paths, so the
+edit taps it where it already exists. The nets were traced from the
+release 1.3 database, through the buffers that repair put in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Net of release 1.3
+     - Driver
+   * - ``start``
+     - ``u_reg_port._0396_``
+     - AND2 of the idle state and ``reg_req``
+   * - ``reg_we``
+     - ``net3988``
+     - buffer of the port
+   * - ``start && !reg_we`` (a read)
+     - ``u_reg_port._0427_``
+     - NOR2
+   * - ``COMMAND`` write enable
+     - ``u_reg_port._0418_``
+     - AND2x6, the enable of the command field gates
+   * - register-side reset, true and inverted
+     - ``net7753``, ``net7752``
+     - inverters after the reset multiplexer ``u_reg_port._1464_``
+   * - ``reg_addr`` bits 15:5 zero, bit 3 one, bits 2:0 zero
+     - ``u_reg_port._0403_``, ``net4255``, ``net7750``
+     - the three terms of the ``COMMAND`` select beside ``reg_addr[4]``
+   * - ``reg_addr[4]``
+     - ``net3899``
+     - inverter
+   * - ``reg_wdata[1]``, ``[12]``, ``[13]``
+     - ``net22750``, ``net22748``, ``net3913``
+     - buffers that feed the staging and command flops
+   * - read data bit 1, before the change
+     - ``u_reg_port._0500_`` into the inverter ``u_reg_port._1210_``,
+       whose output ``u_reg_port._0501_`` is the D net of ``reg_rdata[1]``
+     - AND3 of the read multiplexer
+
+**Gates.** The groups next to the register port's control logic take the
+fix: group 33 beside the address decode, group 34 beside the free-running
+flops of the port, and group 43 beside the write data. With ``q`` the
+flop's value and ``qn`` its output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Inputs
+     - Output, function
+   * - ``spare_033_nand2_0``
+     - ``_0403_``, ``net4255``
+     - ``status_decode_a``
+   * - ``spare_033_nand2_1``
+     - ``net7750``, ``net3899``
+     - ``status_decode_b``
+   * - ``spare_033_nor2_0``
+     - ``status_decode_a``, ``status_decode_b``
+     - ``status_select``
+   * - ``spare_033_aoi22`` (B pair stays tied, so a NAND2)
+     - ``_0427_``, ``status_select``
+     - ``status_read_n``
+   * - ``spare_033_oai22`` (A2 stays tied)
+     - A1 ``_0500_``, B1 ``qn``, B2 ``status_read_n``
+     - the D net ``_0501_`` of ``reg_rdata[1]``: the old bit, or ``q``
+       on a read of ``STATUS``
+   * - ``spare_043_nand2_0``
+     - ``net22748``, ``net3913``
+     - ``set_data_n``, not operation 3
+   * - ``spare_034_nand2_0``
+     - ``_0396_``, ``net3988``
+     - ``clear_write_n``
+   * - ``spare_034_aoi22`` (B pair stays tied, so a NAND2)
+     - ``status_select``, ``net22750``
+     - ``clear_data_n``
+   * - ``spare_034_nor2_0``
+     - ``clear_write_n``, ``clear_data_n``
+     - ``clear``, a write of 1 to bit 1
+   * - ``spare_034_nor2_1``
+     - ``net7753``, ``clear``
+     - ``hold``
+   * - ``spare_034_inv_1``
+     - ``hold``
+     - ``clear_or_reset``
+   * - ``spare_034_nand2_1``
+     - ``_0418_``, ``net7752``
+     - ``set_write_n``
+   * - ``spare_034_oai22``
+     - A ``set_data_n``, ``set_write_n``; B ``qn``, ``clear_or_reset``
+     - ``reserved_op_next`` into D of the flop
+   * - ``spare_034_flop``
+     - D ``reserved_op_next``, clock, scan as below
+     - ``reserved_op_n`` (``qn``)
+
+The inverter ``u_reg_port._1210_`` loses its output, and its input goes to
+the tie of group 43, so that it no longer switches. Fourteen spares are
+used: five NAND2, two AOI22, three NOR2, two OAI22, one inverter and the
+flop. Group 34 keeps its buffers, its XOR2, its clock gate and its strong
+inverter, and groups 33 and 43 keep more.
+
+**Clock.** The flop joins ``clknet_leaf_15_clk_reg``, the output of the
+last buffer level that clocks the port's free-running flops (``command``,
+``state``, ``cmd_req`` and three ``reg_rdata`` bits). No gate stands between
+that net and the tree's trunk, so the spare is at the same depth as the
+leaf gates' clock inputs and as its two chain neighbours, which finding X2
+asks. A gate-fed net (behind a leaf gate) would make it two gates deep, and
+a trunk net that feeds only gates would put it one gate ahead of its chain
+neighbours, by about 20 ps at FF. The new register needs no enable, since
+its hold is in its D logic, so it is not gated: the count of gated flops
+stays at 15,600 of now 15,758 (99.0%). The net is a leaf net, since it
+reaches register clock pins, so the grade's rule for trunk layers (M5 to
+M7, from the root to the last buffer level) does not bind it. It is routed
+today on M2 to M4, like the other 2,582 leaf nets on the signal layers, and
+it is routed again on M2 to M4 with the flop, about 7 um away, as one more
+sink. Its ten sinks lie within 4 um of each other, and one more sink of
+0.6 fF on about 8 um of wire moves their arrival by about 1 ps, which the
+record measures on each sink at SS and FF.
+
+**Scan.** The flop goes into the ``clk_reg`` chain, chain 15, between
+``u_reg_port.command[6]`` and ``u_reg_port.command[0]``, two flops on the
+same leaf net: the QN of ``command[6]`` now feeds the spare's scan input,
+and the spare's QN the scan input of ``command[0]``. Its scan enable joins
+``net14364``, the ``scan_en`` branch of both neighbours. The chain grows
+from 599 to 600 flops, and its parity flips, since every flop inverts. The
+link it cuts has +22.2 ps of hold at FF in shift mode on the flow's
+extraction (release 1.3, run r23), above the block's +10.0 ps at sign-off. Both new
+links share the leaf net and are longer, so they are expected above it. A
+new link below +10.0 ps at sign-off takes ``spare_034_buf_2`` in series.
+
+**Masks and nets.** The new wires and the rerouted ones go on M2 to M4,
+with M1 and V1 to V3 for the pin access, so M1 to M4 and V1 to V3 may
+change and every other mask must not. The nets with new wiring are the 13
+new nets, the 18 nets of release 1.3 that gain, lose or change a pin (the
+15 of the table above, ``u_reg_port._0007_``, ``net14364`` and the clock
+net), and the five tie nets
+whose branches are cut or added (groups 33 a, 34 a and b, 43 a and b): 36
+nets in all, which is the bound.
+
+**Held wires.** As in the rehearsal, a scratch session reads the edited
+DEF, holds every other net as a special net with its shapes, routes the 36
+nets on M2 to M4, and their wiring is spliced into the edited DEF. Held
+clock nets lose their non-default rule in that session, so the router
+would keep only the default spacing from them (finding V2). Their held
+wires are therefore drawn wider by the difference between the rule's
+spacing and the default on each layer, which keeps the new wires at the
+rule's spacing from the real ones. After the splice, the spacing of every
+new wire to every clock net that has the rule is measured, and each one
+below the rule is listed and fails the stage.
+
+**Targets.** No cell added, removed, moved or resized. At most 36 nets
+rerouted. Cell area unchanged at 11,466.03 um2 (at most 11,466.04). Power
+at most 0.1% above release 1.3's 89.947 mW, that is 90.037 mW, with the
+standard cells at most 30.96 mW. No timing figure of release 1.3 worse by
+more than 2 ps at any corner or mode, and hold at FF at least +7.6 ps in
+both modes. The uncertainty, derates, port budgets and slew limits stay as
+locked, and no path or check is excepted. The ``clk_reg`` paths through
+the new gates had over 5 ns of setup slack at SS before the change (run
+r23), so the seven gate levels of the new D path set no limit.

@@ -11,15 +11,8 @@ read_spef $env(SLACK_SPEF)
 read_sdc $env(SLACK_SDC)
 set_propagated_clock [all_clocks]
 read_spef $env(SLACK_SPEF)
-source $env(SLACK_GRADE)
-set_timing_derate -late -cell_delay $grade_cell_late
-set_timing_derate -early -cell_delay $grade_cell_early
-set_timing_derate -late -net_delay $grade_net_late
-set_timing_derate -early -net_delay $grade_net_early
-foreach cell $grade_typical_only_cells {
-  set_timing_derate -late -cell_delay $grade_typical_only_late [get_lib_cells */$cell]
-  set_timing_derate -early -cell_delay $grade_typical_only_early [get_lib_cells */$cell]
-}
+set grade_file $env(SLACK_GRADE)
+source [file join [file dirname [info script]] grade_derates.tcl]
 
 puts "Setup slack by unit, functional mode"
 puts "netlist $env(SLACK_NETLIST)"
