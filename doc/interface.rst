@@ -398,8 +398,11 @@ has completed in the core.
        no reset
    * - 0x0018
      - ``STATUS``
-     - read
-     - bit 0: the core is busy with a command (as seen through the crossing)
+     - read; bit 1 write one to clear
+     - bit 0: the core is busy with a command (as seen through the crossing);
+       bit 1 ``RESERVED_OP`` (from release 1.4): set by a write of
+       ``COMMAND`` with operation 3, cleared by a write of ``STATUS`` with
+       bit 1 set and by the register-side reset, kept through a core reset
    * - other
      -
      - read/write
@@ -407,7 +410,11 @@ has completed in the core.
 
 Operations: 0 reads the pair into ``READBACK``, 1 installs the pair from
 ``STAGE``, 2 tears the pair down (writes both halves as zero), and 3 is
-reserved and behaves as a read. Bits of ``COMMAND`` outside those fields read
+reserved and behaves as a read. From release 1.4 a write of operation 3
+also sets ``STATUS`` bit 1, at the edge that starts the write, so that
+software can see that it issued the reserved operation. A write of
+``STATUS`` with bit 1 clear leaves the flag as it is, and a write of
+``STATUS`` changes no other bit. Bits of ``COMMAND`` outside those fields read
 back as written but have no effect.
 
 A command is ordered with the descriptors of its slice: it takes one
@@ -478,7 +485,8 @@ Software that resets the core therefore installs its pairs again only after
 the sweep, and then sees its own values.
 
 Register-port reset (``rst_reg_n``). The minimum low time is 4 ``clk_reg``
-cycles. It clears the port state and ``COMMAND``, and ``reg_ack`` is low from
+cycles. It clears the port state, ``COMMAND`` and, from release 1.4,
+``STATUS`` bit 1, and ``reg_ack`` is low from
 the third ``clk_reg`` edge after ``rst_reg_n`` falls until the reset ends. The core keeps running: a command that the core has already
 taken completes there, and its acknowledge is discarded. After the reset, the
 port holds the next write of ``COMMAND`` (no ``reg_ack``) until the core is
