@@ -265,7 +265,7 @@ equivalence: $(EQUIVALENCE_PASSES)
 # release 1.2 the same flow checks and proofs as release 1.0.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 CI_STEPS := signoff-rtl flow-ci equivalence signoff-early xcheck eco-signoff-rtl release-1.2-ci release-1.2-equivalence \
-  release-1.3-ci release-1.3-equivalence
+  release-1.3-ci release-1.3-equivalence release-1.4-ci release-1.4-equivalence release-1.4-rtl
 
 ci:
 	@passed=0; failed=0; \
@@ -297,6 +297,9 @@ include flow_1.2/release.mk
 
 # Release 1.3: spare cells in the release 1.2 layout
 include flow_1.3/release.mk
+
+# Release 1.4: a metal-only fix on the release 1.3 layout
+include flow_1.4/release.mk
 
 # Die windows that the sign-off design-rule draws covered
 include scripts/drc_coverage.mk

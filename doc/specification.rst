@@ -1100,12 +1100,18 @@ pins and the LEF abstract do not change.
 Plan
 ~~~~
 
+The plan below is the one that the design review read before the first
+layout run, with the changes that the review asked for (design review,
+*Review of release 1.3, and the fix plan of release 1.4*).
+
 **Function.** One register is added to ``u_reg_port``. At the edge that
 starts a transfer (``start``, the port idle and ``reg_req`` high), a write
 of ``COMMAND`` with ``reg_wdata[13:12]`` equal to 3 sets it, and a write of
 ``STATUS`` with ``reg_wdata[1]`` high clears it. The register-side reset
 clears it, and a read of ``STATUS`` returns it in bit 1. The change is the
-patch ``eco/reserved_op_flag``, applied after release 1.1's.
+patch ``eco/reserved_op_flag``, applied after release 1.1's. Its testbench
+patch adds the directed run ``reserved_op_flag`` and the flag to the
+reference model.
 
 **Nets of release 1.3 that the change reads.** Synthesis shares the decode
 of ``COMMAND`` and ``STATUS`` between the read and write paths, so the
@@ -1133,9 +1139,9 @@ release 1.3 database, through the buffers that repair put in.
    * - register-side reset, true and inverted
      - ``net7753``, ``net7752``
      - inverters after the reset multiplexer ``u_reg_port._1464_``
-   * - ``reg_addr`` bits 15:5 zero, bit 3 one, bits 2:0 zero
+   * - ``reg_addr[3]`` one and bits 2:0 zero, bits 7:5 zero, bits 15:8 zero
      - ``u_reg_port._0403_``, ``net4255``, ``net7750``
-     - the three terms of the ``COMMAND`` select beside ``reg_addr[4]``
+     - the terms of the ``COMMAND`` select beside ``reg_addr[4]``
    * - ``reg_addr[4]``
      - ``net3899``
      - inverter
@@ -1147,10 +1153,10 @@ release 1.3 database, through the buffers that repair put in.
        whose output ``u_reg_port._0501_`` is the D net of ``reg_rdata[1]``
      - AND3 of the read multiplexer
 
-**Gates.** The groups next to the register port's control logic take the
-fix: group 33 beside the address decode, group 34 beside the free-running
-flops of the port, and group 43 beside the write data. With ``q`` the
-flop's value and ``qn`` its output:
+**Gates.** Three groups take the fix: group 33 beside the address decode,
+group 34 beside the free-running flops of the port, and group 43 beside the
+write data and the read multiplexer. With ``q`` the flop's value and ``qn``
+its output:
 
 .. list-table::
    :header-rows: 1
@@ -1170,7 +1176,7 @@ flop's value and ``qn`` its output:
    * - ``spare_033_aoi22`` (B pair stays tied, so a NAND2)
      - ``_0427_``, ``status_select``
      - ``status_read_n``
-   * - ``spare_033_oai22`` (A2 stays tied)
+   * - ``spare_043_oai22`` (A2 stays tied)
      - A1 ``_0500_``, B1 ``qn``, B2 ``status_read_n``
      - the D net ``_0501_`` of ``reg_rdata[1]``: the old bit, or ``q``
        on a read of ``STATUS``
@@ -1199,70 +1205,100 @@ flop's value and ``qn`` its output:
      - A ``set_data_n``, ``set_write_n``; B ``qn``, ``clear_or_reset``
      - ``reserved_op_next`` into D of the flop
    * - ``spare_034_flop``
-     - D ``reserved_op_next``, clock, scan as below
+     - D ``reserved_op_next``, clock and scan as below
      - ``reserved_op_n`` (``qn``)
 
-The inverter ``u_reg_port._1210_`` loses its output, and its input goes to
+The OAI22 of group 43 stands about 5 um from the inverter ``_1210_``, so it
+takes over the present route of ``_0501_`` to ``reg_rdata[1]`` where it
+leaves the inverter. The inverter loses its output, and its input goes to
 the tie of group 43, so that it no longer switches. Fourteen spares are
 used: five NAND2, two AOI22, three NOR2, two OAI22, one inverter and the
 flop. Group 34 keeps its buffers, its XOR2, its clock gate and its strong
-inverter, and groups 33 and 43 keep more.
+inverter, and groups 33 and 43 keep more. The spare report gives the
+radius of the free spares after the fix.
 
-**Clock.** The flop joins ``clknet_leaf_15_clk_reg``, the output of the
-last buffer level that clocks the port's free-running flops (``command``,
-``state``, ``cmd_req`` and three ``reg_rdata`` bits). No gate stands between
-that net and the tree's trunk, so the spare is at the same depth as the
-leaf gates' clock inputs and as its two chain neighbours, which finding X2
-asks. A gate-fed net (behind a leaf gate) would make it two gates deep, and
-a trunk net that feeds only gates would put it one gate ahead of its chain
-neighbours, by about 20 ps at FF. The new register needs no enable, since
-its hold is in its D logic, so it is not gated: the count of gated flops
-stays at 15,600 of now 15,758 (99.0%). The net is a leaf net, since it
-reaches register clock pins, so the grade's rule for trunk layers (M5 to
-M7, from the root to the last buffer level) does not bind it. It is routed
-today on M2 to M4, like the other 2,582 leaf nets on the signal layers, and
-it is routed again on M2 to M4 with the flop, about 7 um away, as one more
-sink. Its ten sinks lie within 4 um of each other, and one more sink of
-0.6 fF on about 8 um of wire moves their arrival by about 1 ps, which the
-record measures on each sink at SS and FF.
+**Clock.** The flop joins ``clknet_leaf_15_clk_reg``, the leaf net that
+clocks the port's free-running flops (``command``, ``state``, ``cmd_req``
+and three ``reg_rdata`` bits), nine sinks today. This is a third way to
+clock a spare flop, beside the two of release 1.3: a flop whose chain
+neighbours run free joins their leaf net. It is what finding X2 asks for,
+no gate between the flop and the buffer that clocks its chain neighbours,
+though not in the job's words, which name the net that feeds the leaf
+gates. That net, ``clknet_leaf_0_clk_reg``, is a trunk net of the grade
+(M5 to M7, with the wider spacing rule), and a register clock pin on it
+would make it a leaf net. The flop would also be one gate ahead of the
+gated flops behind it. A flop behind one of the port's leaf gates would be
+one gate deep like the 15,602 gated flops, but its chain neighbours run
+free, and the gate's enable would have to cover set, clear and reset. The
+new register needs no enable, since its hold is in its D logic, so it is
+not gated: 15,602 of now 15,758 flops are gated (99.0%).
+``clknet_leaf_15_clk_reg`` reaches register clock pins, so the grade's rule
+for trunk layers does not bind it, and it runs on M2 to M4 like the other
+2,582 leaf nets. Its wiring stays, and the flop's clock pin is routed to it
+on M2 to M4, about 7 um. The nine sinks lie within 6.2 um of each other.
+One more sink of 0.6 fF on that much wire moves their arrival by about
+1 ps, which the record measures at each sink at SS and FF. The clock-layer
+report runs again and must show the same 499 trunk nets on M5 to M7.
 
 **Scan.** The flop goes into the ``clk_reg`` chain, chain 15, between
 ``u_reg_port.command[6]`` and ``u_reg_port.command[0]``, two flops on the
 same leaf net: the QN of ``command[6]`` now feeds the spare's scan input,
 and the spare's QN the scan input of ``command[0]``. Its scan enable joins
 ``net14364``, the ``scan_en`` branch of both neighbours. The chain grows
-from 599 to 600 flops, and its parity flips, since every flop inverts. The
+from 599 to 600 flops, and it no longer inverts, since every flop inverts.
+The chain table is traced again from the layout
+(``scripts/trace_chains.tcl``), the scan shift simulation runs on the new
+netlist, and the integration notes give the new length and parity. The
 link it cuts has +22.2 ps of hold at FF in shift mode on the flow's
-extraction (release 1.3, run r23), above the block's +10.0 ps at sign-off. Both new
-links share the leaf net and are longer, so they are expected above it. A
-new link below +10.0 ps at sign-off takes ``spare_034_buf_2`` in series.
+extraction (run r23), above the block's +10.0 ps at sign-off. Both new
+links share the leaf net and are longer, so they are expected above it. If
+sign-off's hold report shows a new link below +10.0 ps, that link takes
+``spare_034_buf_2`` in series before the final layout, which adds one net.
 
-**Masks and nets.** The new wires and the rerouted ones go on M2 to M4,
-with M1 and V1 to V3 for the pin access, so M1 to M4 and V1 to V3 may
-change and every other mask must not. The nets with new wiring are the 13
-new nets, the 18 nets of release 1.3 that gain, lose or change a pin (the
-15 of the table above, ``u_reg_port._0007_``, ``net14364`` and the clock
-net), and the five tie nets
-whose branches are cut or added (groups 33 a, 34 a and b, 43 a and b): 36
-nets in all, which is the bound.
+**Masks and nets.** New wires and vias go on M2 to M4, with V1 to V3 and
+the M1 of the pin access, so M1 to M4 and V1 to V3 may change and every
+other mask must not. The stage compares the final DEF with release 1.3's
+and fails on a change on any other layer, and so does sign-off's frozen
+check. Seven of the nets that gain a pin reach M5 to M7 today, so no net
+that reaches above M4 is routed again in full:
+
+- an existing net keeps its wiring, and each new pin is routed to the
+  nearest wire of it on M2 to M4;
+- an existing net that loses a pin loses the drop to that pin on M1 to M4
+  back to the first junction, and keeps every piece that carries a piece
+  above M4;
+- an existing net that loses a pin and lies wholly on M1 to M4 (the tie
+  nets of groups 33, 34 and 43, and ``u_reg_port._0007_``) is routed again
+  in full, since what stays of it could shut in the pins that it gave up.
+
+The nets with new wiring are the 13 new nets, the 18 nets of release 1.3
+that gain, lose or change a pin (the 15 of the table above,
+``u_reg_port._0007_``, ``net14364`` and the clock net), and the five tie
+nets (groups 33 a, 34 a and b, 43 a and b): 36 nets, or 37 with the hold
+buffer, which is the bound.
 
 **Held wires.** As in the rehearsal, a scratch session reads the edited
-DEF, holds every other net as a special net with its shapes, routes the 36
-nets on M2 to M4, and their wiring is spliced into the edited DEF. Held
-clock nets lose their non-default rule in that session, so the router
-would keep only the default spacing from them (finding V2). Their held
-wires are therefore drawn wider by the difference between the rule's
-spacing and the default on each layer, which keeps the new wires at the
-rule's spacing from the real ones. After the splice, the spacing of every
-new wire to every clock net that has the rule is measured, and each one
-below the rule is listed and fails the stage.
+DEF, holds every other net as a special net with its shapes, and routes
+the new pins. A net that keeps its wiring carries it as special wiring of
+its own, and the wire nearest to its new pins is a pin of the net in that
+session. The new wiring is spliced into the edited DEF. The 499 trunk nets
+carry the clock tree's non-default rule, with twice the default spacing,
+and held nets lose it in that session (finding V2). Blockages that reach
+the rule's extra spacing out from their shapes on M2 to M4 keep new wires
+at the rule's spacing. After the splice, the spacing of every new shape,
+vias included, to every net with the rule is measured against the rule on
+its layer. The stage fails on any place below it. Without the blockages
+the measure found 10 such places, so it is seen to fail.
 
 **Targets.** No cell added, removed, moved or resized. At most 36 nets
-rerouted. Cell area unchanged at 11,466.03 um2 (at most 11,466.04). Power
-at most 0.1% above release 1.3's 89.947 mW, that is 90.037 mW, with the
-standard cells at most 30.96 mW. No timing figure of release 1.3 worse by
-more than 2 ps at any corner or mode, and hold at FF at least +7.6 ps in
-both modes. The uncertainty, derates, port budgets and slew limits stay as
-locked, and no path or check is excepted. The ``clk_reg`` paths through
-the new gates had over 5 ns of setup slack at SS before the change (run
-r23), so the seven gate levels of the new D path set no limit.
+rerouted (37 with the hold buffer). Cell area unchanged at 11,466.03 um2
+(at most 11,466.04). Power at most 0.1% above release 1.3's 89.947 mW,
+that is 90.036 mW, and the standard cells at most 30.96 mW as the job sets
+it. The total bound is the tighter one, since the macros' power does not
+change. No timing figure of release 1.3 worse by more than 2 ps at any
+corner or mode, and hold at FF at least +7.6 ps in both modes. The
+uncertainty, derates, port budgets and slew limits stay as locked, and no
+path or check is excepted. The clock-tree comparison lists the spare flop
+as its one new sink, with its reason. The ``clk_reg`` paths through the
+new gates had over 5 ns of setup slack at SS before the change (run r23),
+so the seven gate levels of the new D path set no limit.

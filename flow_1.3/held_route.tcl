@@ -20,6 +20,13 @@ foreach name $names {
   if {$net eq "NULL"} {
     error "held_route: no net $name"
   }
+  # A net that keeps its wiring carries it as special wiring and has a pin
+  # on it to which its new pins are routed.
+  set landing [llength [lmap bterm [$net getBTerms] {
+    expr {[string match branch_* [$bterm getName]] ? 1 : [continue]}}]]
+  if {$landing && [$net isSpecial]} {
+    $net clearSpecial
+  }
   if {[$net isSpecial] || [$net getWire] ne "NULL"} {
     error "held_route: changed net $name is special or has wires"
   }
@@ -50,8 +57,10 @@ puts "held_route: $held special nets with $start_shapes shapes, [llength $change
 # Layers and capacity as in the flow's routing
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M4 0.20
-set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.10
-set_global_routing_layer_adjustment M6 0.0
+if {[[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel] > 4} {
+  set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.10
+  set_global_routing_layer_adjustment M6 0.0
+}
 
 # Routing
 set start [clock milliseconds]
@@ -60,13 +69,60 @@ detailed_route -output_drc $reports/held_route_drc.rpt -verbose 1
 set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
 puts [format "held_route: routing took %.1f s" $seconds]
 
+# Violations
+# One that touches no new shape lies between held objects: kept wiring
+# next to pins that left its net in this session, or held wiring that the
+# session reads as pieces. The final layout goes through the design-rule
+# check.
+set new_shapes {}
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net $changed {
+  if {[$net getWire] eq "NULL"} {
+    continue
+  }
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+          lappend new_shapes [list [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      } else {
+        lappend new_shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
 set drc_count 0
+set held_only 0
 if {[file exists $reports/held_route_drc.rpt]} {
   set handle [open $reports/held_route_drc.rpt]
-  set drc_count [regexp -all -line {^violation type} [read $handle]]
+  set text [read $handle]
   close $handle
+  foreach {match left bottom right top layer} [regexp -all -inline \
+      {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+    lassign [lmap value [list $left $bottom $right $top] {expr {round($value * $dbu)}}] left bottom right top
+    set touched 0
+    foreach box $new_shapes {
+      lassign $box box_layer box_left box_bottom box_right box_top
+      if {$box_layer eq $layer && $left <= $box_right && $box_left <= $right && $bottom <= $box_top
+          && $box_bottom <= $top} {
+        set touched 1
+        break
+      }
+    }
+    incr [expr {$touched ? "drc_count" : "held_only"}]
+  }
+  if {$drc_count + $held_only != [regexp -all -line {^violation type} $text]} {
+    error "held_route: $reports/held_route_drc.rpt has violations without a box"
+  }
 }
-puts "held_route: $drc_count routing violations"
+puts "held_route: $drc_count routing violations on new shapes, $held_only between held objects alone"
 if {$drc_count > 0} {
   error "held_route: the router left $drc_count violations"
 }

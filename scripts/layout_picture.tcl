@@ -15,13 +15,19 @@ read_def $::env(PICTURE_DEF)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set die [$block getDieArea]
+# PICTURE_WINDOW, in um, draws part of the die at the same picture width
+if {[info exists ::env(PICTURE_WINDOW)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set die [odb::new_Rect {*}[lmap value $::env(PICTURE_WINDOW) {expr {round($value * $dbu)}}]]
+}
 set width 720
 set scale [expr {double($width) / [$die dx]}]
 set height [expr {int(ceil([$die dy] * $scale))}]
 set origin_x [$die xMin]
 set origin_y [$die yMin]
 
-# Palette: background, four shades of cell cover, macro, macro edge, trunk, die edge, spare
+# Palette: background, four shades of cell cover, macro, macro edge, trunk, die edge, spare,
+# used spare, wire of a fix
 set palette {
   255 255 255
   232 232 232  212 212 212  190 190 190  165 165 165
@@ -29,6 +35,8 @@ set palette {
   215 25 30
   60 60 60
   0 150 60
+  255 140 0
+  170 0 170
 }
 set cover_shades 4
 set macro_color 5
@@ -36,6 +44,8 @@ set macro_edge 6
 set trunk_color 7
 set die_edge 8
 set spare_color 9
+set used_color 10
+set fix_color 11
 
 set pixels [lrepeat [expr {$width * $height}] 0]
 
@@ -51,7 +61,11 @@ proc span {box} {
 }
 
 proc fill {box color} {
-  global pixels width
+  global pixels width die
+  lassign $box xl yl xh yh
+  if {$xh < [$die xMin] || $xl > [$die xMax] || $yh < [$die yMin] || $yl > [$die yMax]} {
+    return
+  }
   lassign [span $box] left right top bottom
   for {set row $top} {$row <= $bottom} {incr row} {
     for {set column $left} {$column <= $right} {incr column} {
@@ -60,8 +74,30 @@ proc fill {box color} {
   }
 }
 
+# Wires of a net between two routing levels, each at least 2 * half wide so
+# that it stays visible at this scale
+source [file join [file dirname [info script]] wire_segments.tcl]
+
+proc draw_wire {net color half bottom top} {
+  foreach segment [wire_segments $net] {
+    lassign $segment layer xl yl xh yh
+    set level [$layer getRoutingLevel]
+    if {$level < $bottom || $level > $top} {
+      continue
+    }
+    set x [expr {($xl + $xh) / 2.0}]
+    set y [expr {($yl + $yh) / 2.0}]
+    fill [list [expr {min($xl, $x - $half)}] [expr {min($yl, $y - $half)}] \
+      [expr {max($xh, $x + $half)}] [expr {max($yh, $y + $half)}]] $color
+  }
+}
+
 proc outline {box color} {
-  global pixels width
+  global pixels width die
+  lassign $box xl yl xh yh
+  if {$xh < [$die xMin] || $xl > [$die xMax] || $yh < [$die yMin] || $yl > [$die yMax]} {
+    return
+  }
   lassign [span $box] left right top bottom
   for {set column $left} {$column <= $right} {incr column} {
     lset pixels [expr {$top * $width + $column}] $color
@@ -170,45 +206,47 @@ set bottom [[$tech findLayer M5] getRoutingLevel]
 set top [[$tech findLayer M7] getRoutingLevel]
 set half [expr {0.5 / $scale}]
 foreach net $trunks {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        continue
-      }
-      set level [[$shape getTechLayer] getRoutingLevel]
-      if {$level < $bottom || $level > $top} {
-        continue
-      }
-      # Widened to two pixels so that a trunk stays visible at this scale
-      set x [expr {([$shape xMin] + [$shape xMax]) / 2.0}]
-      set y [expr {([$shape yMin] + [$shape yMax]) / 2.0}]
-      fill [list [expr {min([$shape xMin], $x - $half)}] [expr {min([$shape yMin], $y - $half)}] \
-        [expr {max([$shape xMax], $x + $half)}] [expr {max([$shape yMax], $y + $half)}]] $trunk_color
+  draw_wire $net $trunk_color $half $bottom $top
+}
+
+# Wires of a fix
+# The nets listed in PICTURE_FIX_NETS, each shape at least two pixels wide
+set fix_nets 0
+if {[info exists ::env(PICTURE_FIX_NETS)]} {
+  set handle [open $::env(PICTURE_FIX_NETS)]
+  set half [expr {1.0 / $scale}]
+  foreach name [split [string trim [read $handle]] "\n"] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "fix net $name is not routed in $::env(PICTURE_DEF)"
     }
+    draw_wire $net $fix_color $half 1 [[$tech findLayer M9] getRoutingLevel]
+    incr fix_nets
   }
+  close $handle
 }
 
 # Spares
 # Marked where PICTURE_SPARES matches instance names, each cell as a dot of
-# three pixels so that a group shows at this scale.
+# three pixels so that a group shows at this scale. A spare whose output
+# drives a net is a used one.
 set spares 0
+set used 0
 if {[info exists ::env(PICTURE_SPARES)]} {
   set dot [expr {1.5 / $scale}]
   foreach inst [$block getInsts] {
     if {[string match $::env(PICTURE_SPARES) [$inst getName]]} {
+      set color $spare_color
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set color $used_color
+          incr used
+        }
+      }
       set box [$inst getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
       set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-      fill [list [expr {$x - $dot}] [expr {$y - $dot}] [expr {$x + $dot}] [expr {$y + $dot}]] $spare_color
+      fill [list [expr {$x - $dot}] [expr {$y - $dot}] [expr {$x + $dot}] [expr {$y + $dot}]] $color
       incr spares
     }
   }
@@ -237,5 +275,5 @@ append png [chunk IEND ""]
 set handle [open $::env(PICTURE_PNG) wb]
 puts -nonewline $handle $png
 close $handle
-puts "picture $::env(PICTURE_PNG): $width x $height pixels, [llength $macros] macros, [llength $trunks] trunk nets, $spares spares marked"
+puts "picture $::env(PICTURE_PNG): $width x $height pixels, [llength $macros] macros, [llength $trunks] trunk nets, $spares spares marked, $used of them used, $fix_nets nets of a fix"
 exit

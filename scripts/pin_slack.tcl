@@ -19,7 +19,8 @@ puts "netlist $env(PIN_NETLIST)"
 puts "parasitics $env(PIN_SPEF)"
 puts ""
 
-# Each line of PIN_LIST: a label and a pin
+# Each line of PIN_LIST: a label and a pin. A clock pin gives its early and
+# late clock arrival instead of slack.
 set failed 0
 set handle [open $env(PIN_LIST)]
 foreach line [split [read $handle] "\n"] {
@@ -31,6 +32,11 @@ foreach line [split [read $handle] "\n"] {
   if {[llength $pin] != 1} {
     puts "FAIL $label: no pin $name"
     incr failed
+    continue
+  }
+  if {[get_property $pin is_register_clock]} {
+    puts [format "%-28s clock %9.1f ps early, %.1f ps late" $label [get_property $pin arrival_min_rise] \
+      [get_property $pin arrival_max_rise]]
     continue
   }
   foreach {kind delay} {setup max hold min} {

@@ -1,5 +1,7 @@
 # Routing layers of the clock nets of qpx_engine
 
+source [file join [file dirname [info script]] wire_segments.tcl]
+
 foreach lef $env(REPORT_LEFS) {
   read_lef $lef
 }
@@ -100,23 +102,7 @@ proc net_layers {net} {
       lappend pieces [list [$guide getLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $long]
     }
   } else {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      set paths [odb::dbWirePathItr]
-      set path [odb::dbWirePath]
-      set path_shape [odb::dbWirePathShape]
-      $paths begin $wire
-      while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $path_shape]} {
-          set shape [$path_shape cget -shape]
-          if {[$shape isVia]} {
-            continue
-          }
-          lappend pieces [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] \
-            [$shape getLength]]
-        }
-      }
-    }
+    set pieces [wire_segments $net]
   }
   foreach piece $pieces {
     lassign $piece layer xl yl xh yh long

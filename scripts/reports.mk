@@ -405,14 +405,16 @@ SIGNOFF_JOBS ?= 12
 signoff:
 	$(MAKE) --no-print-directory -j2 final release-1.2
 	$(MAKE) --no-print-directory -j2 eco release-1.3
+	$(MAKE) --no-print-directory release-1.4 release-1.4-synth
 	@mkdir -p $(REPORT_DIR)
 	@rm -f $(REPORT_DIR)/signoff.failed
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) || touch $(REPORT_DIR)/signoff.failed
 	signoff run $(ECO_SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) || touch $(REPORT_DIR)/signoff.failed
 	signoff run $(R12_SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) || touch $(REPORT_DIR)/signoff.failed
 	signoff run $(R13_SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) || touch $(REPORT_DIR)/signoff.failed
-	$(MAKE) --no-print-directory -k reports eco-reports release-1.2-reports release-1.3-reports \
-	  handoff handoff-1.2 handoff-1.1 handoff-1.0
+	signoff run $(R14_SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) || touch $(REPORT_DIR)/signoff.failed
+	$(MAKE) --no-print-directory -k reports eco-reports release-1.2-reports release-1.3-reports release-1.4-reports \
+	  handoff handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0
 	@test ! -e $(REPORT_DIR)/signoff.failed || { echo "signoff run failed"; exit 1; }
 
 clean-reports:

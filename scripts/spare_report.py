@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare cells of the layout by kind, and the distance from every placed cell to the nearest spare of each kind."""
+"""Spare cells by kind, used and free, and the distance from every placed cell to the nearest free spare of each kind."""
 
 import argparse
 import gzip
@@ -32,6 +32,8 @@ TIES = {
     "tiehi": ("tiehi", "TIEHIx1_ASAP7_75t_R"),
 }
 KINDS = list(dict.fromkeys(kind for kind, _ in SPARES.values()))
+# A spare is used once its output pin is on a net.
+OUTPUT_PINS = {kind: "Y" for kind in KINDS} | {"flop": "QN", "gate": "GCLK"}
 TIE_KINDS = list(dict.fromkeys(kind for kind, _ in TIES.values()))
 LEFT_OUT = ("FILLER", "DECAP", "TAPCELL", "fakeram")
 CELL = re.compile(r"\bcell\s*\(\s*\"?([^\")\s]+)\"?\s*\)\s*\{")
@@ -43,6 +45,7 @@ TURNED = {"E", "W", "FE", "FW"}
 # Spare search buckets, in um. Half the group pitch keeps a bucket's list of
 # candidate spares short.
 BUCKET_UM = 8.0
+LISTED_CELLS = 50
 
 
 class InputError(Exception):
@@ -95,6 +98,91 @@ def read_components(path):
     if len(components) != expected:
         raise InputError(f"{path}: COMPONENTS {expected} declared, {len(components)} read")
     return units, die, components
+
+
+def net_pins(tokens):
+    """Pins at the start of a net statement, and the index of its first option, or None while the list goes on."""
+    pins, index = [], 0
+    while index < len(tokens):
+        if tokens[index] in ("+", ";"):
+            return pins, index
+        if tokens[index] != "(":
+            raise ValueError(f"{tokens[index]} where a pin should start")
+        try:
+            close = tokens.index(")", index)
+        except ValueError:
+            return pins, None
+        inside = tokens[index + 1:close]
+        if len(inside) == 4 and inside[2:] == ["+", "SYNTHESIZED"]:
+            inside = inside[:2]
+        if len(inside) != 2:
+            raise ValueError(f"pin ( {' '.join(inside)[:120]} )")
+        pins.append((inside[0], inside[1]))
+        index = close + 1
+    return pins, None
+
+
+def read_nets(path, components, outputs):
+    """Net of each pin in outputs, given as (component, pin), from the DEF's NETS section."""
+    known = {component[0] for component in components}
+    found, expected, count = {}, None, 0
+    net, header, routing = None, None, False
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if expected is None:
+                if text.startswith("NETS "):
+                    expected = int(text.split()[1])
+                continue
+
+            # Wiring and options up to the statement's end
+            if routing:
+                if text.startswith(("- ", "END NETS")):
+                    raise InputError(f"{path}:{number}: net {net} has no closing semicolon")
+                if text.endswith(";"):
+                    routing = False
+                continue
+
+            if header is None:
+                if not text:
+                    continue
+                if text.startswith("END NETS"):
+                    break
+                if not text.startswith("- ") or len(text.split()) < 2:
+                    raise InputError(f"{path}:{number}: unparsed net line: {text[:120]}")
+                tokens = text.split()
+                net, header = tokens[1], tokens[2:]
+                count += 1
+            else:
+                if text.startswith(("- ", "END NETS")):
+                    raise InputError(f"{path}:{number}: pin list of net {net} not closed")
+                header.extend(text.split())
+            try:
+                pins, options = net_pins(header)
+            except ValueError as error:
+                raise InputError(f"{path}:{number}: unparsed pin list of net {net}: {error}")
+            if options is None:
+                continue
+
+            for instance, pin in pins:
+                if instance == "PIN":
+                    continue
+                if instance not in known:
+                    raise InputError(f"{path}:{number}: net {net} has a pin of {instance}, which is no component")
+                if (instance, pin) in outputs:
+                    if (instance, pin) in found:
+                        raise InputError(f"{path}:{number}: {instance} {pin} is on nets "
+                                         f"{found[instance, pin]} and {net}")
+                    found[instance, pin] = net
+            routing = not text.endswith(";")
+            header = None
+        else:
+            if expected is None:
+                raise InputError(f"{path}: no NETS section")
+            raise InputError(f"{path}: no END NETS")
+    if count != expected:
+        raise InputError(f"{path}: NETS {expected} declared, {count} read")
+    return found
 
 
 def power_in_nw(text, path):
@@ -245,6 +333,9 @@ def main():
         if unknown:
             raise InputError(f"no LEF size for {', '.join(unknown[:5])}")
         groups, others = find_spares(components)
+        outputs = {(component[0], OUTPUT_PINS[SPARES[role][0]]): component[0]
+                   for members in groups.values() for role, component in members.items() if role in SPARES}
+        used = {outputs[pin]: net for pin, net in read_nets(args.def_path, components, set(outputs)).items()}
         leakage = read_leakage(args.liberty, sorted({master for _, master in [*SPARES.values(), *TIES.values()]}))
     except (InputError, OSError, ValueError) as error:
         print(f"FAIL spare_report unparsed input: {error}")
@@ -280,6 +371,20 @@ def main():
     sources = sorted({source for _, source, _ in leakage.values()})
     print(f"leakage at TT from {', '.join(sources)}, {totals['spares'][2] / 1000:.4f} uW of spares "
           f"and {totals['ties'][2] / 1000:.4f} uW of ties")
+
+    # Used and free spares
+    kind_of = {component[0]: SPARES[role][0] for members in groups.values()
+               for role, component in members.items() if role in SPARES}
+    print()
+    print(f"{'kind':<8} {'output':<6} {'spares':>6} {'used':>6} {'free':>6}")
+    for kind in KINDS:
+        count = sum(1 for name in kind_of.values() if name == kind)
+        taken = sum(1 for name in used if kind_of[name] == kind)
+        print(f"{kind:<8} {OUTPUT_PINS[kind]:<6} {count:>6} {taken:>6} {count - taken:>6}")
+    print(f"{'all spares':<15} {len(kind_of):>6} {len(used):>6} {len(kind_of) - len(used):>6}")
+    print(f"{len(used)} of {len(kind_of)} spares used, their output on a net of the DEF")
+    for name in sorted(used):
+        print(f"used {name} {kind_of[name]} on net {used[name]}")
 
     # Groups
     print()
@@ -320,28 +425,66 @@ def main():
     print()
     worst_by_window = {}
     verdicts = []
+    lost = {}
     for column_index, kind in enumerate(KINDS):
         spares = [(component, centre(component)) for members in groups.values()
                   for role, component in members.items() if SPARES.get(role, ("",))[0] == kind]
         if not spares:
             verdicts.append(f"FAIL spare_radius {kind} no spare of this kind, R {args.radius:g} um")
             continue
-        found = nearest(points, [point for _, point in spares], BUCKET_UM)
+        free = [(component, point) for component, point in spares if component[0] not in used]
+        taken = len(spares) - len(free)
+        if not free:
+            before = nearest(points, [point for _, point in spares], BUCKET_UM)
+            count = sum(1 for value, _ in before if value <= args.radius)
+            print(f"{kind}: all {taken} spares used, {count} cells beyond R {args.radius:g} um since spares were used")
+            verdicts.append(f"FAIL spare_radius {kind} beyond R since spares were used: no free spare, "
+                            f"all {taken} used, R {args.radius:g} um")
+            lost[kind] = (count, None)
+            continue
+        found = nearest(points, [point for _, point in free], BUCKET_UM)
         for square, (distance, _) in zip(squares, found):
             row = worst_by_window.setdefault(square, [None] * len(KINDS))
             if row[column_index] is None or distance > row[column_index]:
                 row[column_index] = distance
         worst = max(range(len(found)), key=lambda i: found[i][0])
         distance, spare = found[worst]
-        beyond = sum(1 for value, _ in found if value > args.radius)
+        note = f", {taken} of {len(spares)} used" if taken else ""
         print(f"{kind}: worst {distance:.2f} um at {cells[worst][0]} ({points[worst][0]:.2f} {points[worst][1]:.2f} um) "
-              f"in window {squares[worst][0]},{squares[worst][1]}, nearest {spares[spare][0][0]}")
-        if beyond:
+              f"in window {squares[worst][0]},{squares[worst][1]}, nearest {free[spare][0][0]}{note}")
+
+        # Cells that only a used spare kept within R
+        beyond = [i for i, (value, _) in enumerate(found) if value > args.radius]
+        since_used = []
+        if taken and beyond:
+            before = nearest(points, [point for _, point in spares], BUCKET_UM)
+            since_used = [i for i in beyond if before[i][0] <= args.radius]
+        if since_used:
+            since_used.sort(key=lambda i: (-found[i][0], cells[i][0]))
+            first = since_used[0]
+            excess = found[first][0] - args.radius
+            lost[kind] = (len(since_used), found[first][0])
+            print(f"{kind}: {len(since_used)} cells beyond R {args.radius:g} um since spares were used, "
+                  f"worst {found[first][0]:.2f} um ({excess:.2f} um over)")
+            for i in since_used[:LISTED_CELLS]:
+                print(f"  {cells[i][0]} {found[i][0]:.2f} um ({points[i][0]:.2f} {points[i][1]:.2f} um) "
+                      f"from {free[found[i][1]][0][0]}, {before[i][0]:.2f} um from used {spares[before[i][1]][0][0]}")
+            if len(since_used) > LISTED_CELLS:
+                print(f"  and {len(since_used) - LISTED_CELLS} more")
+            others_beyond = len(beyond) - len(since_used)
+            verdict = (f"FAIL spare_radius {kind} beyond R since spares were used: {len(since_used)} of {len(found)} "
+                       f"cells, worst {found[first][0]:.2f} um ({excess:.2f} um over R {args.radius:g} um) "
+                       f"at {cells[first][0]} from {free[found[first][1]][0][0]}")
+            if others_beyond:
+                verdict += f", and {others_beyond} cells beyond R with the used spares counted as free"
+            verdicts.append(verdict)
+        elif beyond:
             verdicts.append(f"FAIL spare_radius {kind} worst {distance:.2f} um at {cells[worst][0]} "
-                            f"in window {squares[worst][0]},{squares[worst][1]} from {spares[spare][0][0]}, "
-                            f"{beyond} of {len(found)} cells beyond R {args.radius:g} um")
+                            f"in window {squares[worst][0]},{squares[worst][1]} from {free[spare][0][0]}, "
+                            f"{len(beyond)} of {len(found)} cells beyond R {args.radius:g} um")
         else:
-            verdicts.append(f"PASS spare_radius {kind} worst {distance:.2f} um over {len(found)} cells, "
+            source = f" from {len(free)} free spares" if taken else ""
+            verdicts.append(f"PASS spare_radius {kind} worst {distance:.2f} um over {len(found)} cells{source}, "
                             f"R {args.radius:g} um")
 
     # Windows
@@ -369,14 +512,21 @@ def main():
         reasons.append(f"{len(problems)} groups incomplete")
     if unplaced:
         reasons.append(f"{len(unplaced)} cells unplaced")
+    if lost:
+        figures = "; ".join(f"{kind} {count} cells, worst {worst:.2f} um, {worst - args.radius:.2f} um over"
+                            if worst is not None else f"{kind} {count} cells, no free spare left"
+                            for kind, (count, worst) in lost.items())
+        reasons.append(f"R {args.radius:g} um no longer holds everywhere since {len(used)} spares were used "
+                       f"({figures})")
     failing = sum(line.startswith("FAIL ") for line in verdicts)
     if failing:
         reasons.append(f"{failing} of {len(KINDS)} kinds fail")
     if reasons:
         print(f"FAIL spare_report {', '.join(reasons)}, {len(groups)} groups, R {args.radius:g} um, in {seconds:.1f} s")
         return 1
+    source = f" from {len(kind_of) - len(used)} free spares with {len(used)} used" if used else ""
     print(f"PASS spare_report {len(groups)} groups, {len(KINDS)} kinds within R {args.radius:g} um "
-          f"of {len(cells)} cells, in {seconds:.1f} s")
+          f"of {len(cells)} cells{source}, in {seconds:.1f} s")
     return 0
 
 
