@@ -2,10 +2,11 @@
 # included by flow_1.4/release.mk
 #
 # Both run in release 1.2's make, with that release's synthesis settings.
-# The final netlist is release 1.3's with spares wired in, so the proof
-# takes the stages of release 1.2's synthesis as its guide. The spare flop
-# keeps its layout name, which the free register matching of mode replace
-# pairs with the new register.
+# The stages of the patched synthesis guide the proof, as for release 1.1's
+# ECO. The spare flop that holds the new register is named after it in the
+# proof's copy of the netlist, a name and nothing else: under its layout
+# name eqcheck found no relation between the registers and gave no answer,
+# with the stages of either synthesis.
 R14_EQUIVALENCE_PASS = $(EQCHECK_DIR)/reserved_op_final/pass
 R14_REFERENCE = $(EQCHECK_DIR)/reserved_op_reference/$(DESIGN).v
 
@@ -21,5 +22,13 @@ $(R14_DIR)/synth/$(DESIGN).v: $(R14_DIR)/stamps/synth
 $(R14_REFERENCE): $(R14_DIR)/stamps/synth
 	$(call reference,$(R14_RTL_FILES))
 
-$(eval $(call eqcheck_job,reserved_op_final,$(R14_DIR)/final/$(DESIGN).v,$(SYNTH_DIR)/stages,--constant scan_en=0 --ignore-cell TAPCELL_ASAP7_75t_L,$(R14_REFERENCE)))
+$(R14_DIR)/synth/stages: $(R14_DIR)/synth/$(DESIGN).v ;
+
+$(R14_DIR)/proof/$(DESIGN).v: $(R14_DIR)/final/$(DESIGN).v
+	@mkdir -p $(@D)
+	sed 's/ spare_034_flop (/ \\u_reg_port.reserved_op$$_DFFE_PP_  (/' $< > $@.tmp
+	test "$$(grep -c 'reserved_op\$$_DFFE_PP_  (' $@.tmp)" = 1
+	mv $@.tmp $@
+
+$(eval $(call eqcheck_job,reserved_op_final,$(R14_DIR)/proof/$(DESIGN).v,$(R14_DIR)/synth/stages,--constant scan_en=0 --ignore-cell TAPCELL_ASAP7_75t_L,$(R14_REFERENCE)))
 endif
