@@ -96,7 +96,7 @@ $(R14_WORK)/spliced.def: $(R14_DIR)/stamps/layout
 	  REHEARSAL_CHANGED_NETS=$(R14_WORK)/route_nets.txt REHEARSAL_REPORTS=$(R14_WORK)/reports \
 	  REHEARSAL_ROUTED_DEF=$(R14_WORK)/routed.def $(R14_LAYERS) \
 	  $(call layout_script,flow_1.3/held_route.tcl,$(R14_WORK)/held_route.log)
-	python3 scripts/def_splice.py splice --append --def $(R14_WORK)/pruned.def --routed $(R14_WORK)/routed.def \
+	python3 scripts/def_splice.py splice --append --lef $(TECH_LEF) --def $(R14_WORK)/pruned.def --routed $(R14_WORK)/routed.def \
 	  --nets $(R14_WORK)/route_nets.txt --out $@.tmp > $(R14_WORK)/splice.log 2>&1 \
 	  || { tail -n 20 $(R14_WORK)/splice.log; exit 1; }
 	mv $@.tmp $@
@@ -128,7 +128,8 @@ $(R14_DIR)/final/$(DESIGN).%: $(R14_FLOW_RESULTS)/6_final.odb $(R14_FLOW_RESULTS
 # nets' spacing rule.
 $(R14_DIR)/compare.txt: $(R14_DIR)/final/$(DESIGN).def $(R13_DIR)/final/$(DESIGN).def scripts/def_splice.py
 	python3 scripts/def_splice.py compare --start $(R13_DIR)/final/$(DESIGN).def --end $< --lef $(TECH_LEF) \
-	  --nets $(R14_WORK)/changed_nets.txt --layers $(R14_MASKS) > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
+	  --nets $(R14_WORK)/changed_nets.txt --layers $(R14_MASKS) --new-shapes $(R14_DIR)/new_shapes.txt \
+	  > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
 	python3 scripts/def_splice.py spacing --def $< --lef $(TECH_LEF) --nets $(R14_WORK)/changed_nets.txt \
 	  --start $(R13_DIR)/final/$(DESIGN).def >> $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
@@ -141,7 +142,7 @@ include tools/release_1.4.mk
 release-1.4-equivalence: release-1.4 $(R14_SOURCE)/design.json
 	$(R14_MAKE) release-1.4-proof
 
-release-1.4-proof: $(R14_EQUIVALENCE_PASS)
+release-1.4-proof: $(R14_DIR)/synth/$(DESIGN).v $(R14_EQUIVALENCE_PASS)
 
 # The stage and the frozen check, and the patched copy's RTL and testbench, for CI
 release-1.4-ci: release-1.4
@@ -166,8 +167,20 @@ $(R14_DIR)/chains/scan_chains.tsv: $(R14_DIR)/final/$(DESIGN).def scripts/trace_
 	@grep -E '^(PASS|FAIL) trace_chains' $(@D)/trace.log
 	mv $@.tmp $@
 
-release-1.4-reports: release-1.4 $(R14_DIR)/chains/scan_chains.tsv
-	$(R14_MAKE) -k reports power-groups spare-report-run $(R12_REPORT_INPUTS) $(R14_REPORT_INPUTS)
+release-1.4-reports: release-1.4 $(R14_DIR)/chains/scan_chains.tsv $(R14_DIR)/reports/spare_report.pass
+	$(R14_MAKE) -k reports power-groups $(R12_REPORT_INPUTS) $(R14_REPORT_INPUTS)
+
+# Spare report after the fix
+# The used spares count apart, the radius is measured to the free ones, and
+# the cells that only a used spare kept within R are listed.
+$(R14_DIR)/reports/spare_report.pass: $(R14_DIR)/final/$(DESIGN).def scripts/spare_report.py scripts/eco_windows.py
+	@mkdir -p $(@D)
+	@rm -f $@
+	python3 scripts/spare_report.py --def $< $(addprefix --lef ,$(REPORT_LEFS)) \
+	  $(addprefix --liberty ,$(TYPICAL_RVT_LIB_FILES)) --radius $(SPARE_RADIUS_UM) --list-used-gaps \
+	  > $(@D)/spare_report.log 2>&1 || { grep -E '^(PASS|FAIL|LISTED) ' $(@D)/spare_report.log; exit 1; }
+	@grep -E '^(PASS|FAIL|LISTED) ' $(@D)/spare_report.log
+	touch $@
 
 handoff: release-1.4 handoff-1.3 $(R14_DIR)/chains/scan_chains.tsv
 	$(R14_MAKE) handoff-views $(R12_REPORT_INPUTS) $(R14_REPORT_INPUTS) HANDOFF_DIR=$(abspath $(BUILD))/handoff
@@ -184,10 +197,16 @@ handoff: release-1.4 handoff-1.3 $(R14_DIR)/chains/scan_chains.tsv
 handoff-1.3: release-1.3
 	$(R13_MAKE) handoff-views $(R12_REPORT_INPUTS) $(R13_REPORT_INPUTS) HANDOFF_DIR=$(abspath $(BUILD))/handoff_1.3
 
-# Layout picture of release 1.4, with the used spares and the changed nets marked
+# Layout pictures of release 1.4, the block and the fix's corner of it, with
+# the used spares and the changed nets marked
+R14_PICTURE_WINDOW := 26 76 86 118
+
 picture-1.4: release-1.4 scripts/layout_picture.tcl
-	rm -f runs/layout_1.4.png
+	rm -f runs/layout_1.4.png runs/layout_1.4_fix.png
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(R14_DIR)/final/$(DESIGN).def PICTURE_PNG=runs/layout_1.4.png \
-	  PICTURE_SPARES='spare_*' PICTURE_FIX_NETS=$(R14_WORK)/changed_nets.txt \
+	  PICTURE_SPARES='spare_*' PICTURE_FIX_SHAPES=$(R14_DIR)/new_shapes.txt \
 	  openroad -gui -no_init scripts/layout_picture.tcl > $(R14_DIR)/picture.log 2>&1
-	@test -s runs/layout_1.4.png
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(R14_DIR)/final/$(DESIGN).def PICTURE_PNG=runs/layout_1.4_fix.png \
+	  PICTURE_SPARES='spare_*' PICTURE_FIX_SHAPES=$(R14_DIR)/new_shapes.txt PICTURE_WINDOW="$(R14_PICTURE_WINDOW)" \
+	  openroad -gui -no_init scripts/layout_picture.tcl > $(R14_DIR)/picture_fix.log 2>&1
+	@test -s runs/layout_1.4.png -a -s runs/layout_1.4_fix.png

@@ -345,6 +345,12 @@ def command_splice(args):
     changed = read_names(args.nets)
     nets, order = split_nets(lines, *sections["NETS"][:2])
     routed, routed_order = split_nets(routed_lines, *routed_sections["NETS"][:2])
+    if args.append and not args.lef:
+        fail("--append needs the LEF of the vias")
+    widths, vias = read_lef_layers(args.lef or [])
+    VIA_LAYERS.update(vias)
+    VIA_LAYERS.update(design_vias(lines, sections))
+    rules = nondefault_widths(lines, sections)
     if sorted(routed_order) != sorted(changed):
         fail(f"{args.routed}: its regular nets are not the changed nets: {sorted(set(routed_order) ^ set(changed))}")
     for name in changed:
@@ -360,11 +366,62 @@ def command_splice(args):
             fail(f"net {name} has other pins in {args.routed}")
         head = nets[name]["head"][:]
         head[-1] = head[-1].rstrip().rstrip(";").rstrip()
-        nets[name] = {"head": head, "routing": rejoin(nets[name]["routing"] + routed[name]["routing"])}
+        kept, new = nets[name]["routing"], routed[name]["routing"]
+        if kept:
+            kept, new = join(kept, new, net_width(widths, rules, nets[name]["head"]))
+        nets[name] = {"head": head, "routing": rejoin(kept + new)}
     first, last, _ = sections["NETS"]
     body = [line for name in order for line in nets[name]["head"] + nets[name]["routing"]]
     write(args.out, lines[:first + 1] + body + lines[last:])
     print(f"def_splice: {len(changed)} nets spliced into {args.out}")
+
+
+def join(kept, new, width_of):
+    """Kept wires split where a new wire or via meets them inside, and new wires that repeat a kept one dropped.
+
+    Wiring is read as paths that meet at their ends, so a branch that lands
+    inside a kept wire would otherwise stay a piece of its own.
+    """
+    points = set()
+    for line in new:
+        match = SEGMENT.match(routing_text(line))
+        if not match:
+            fail(f"routing not understood: {routing_text(line)}")
+        layer, _, x, y, _, x2, y2, _, left, _, _, _, via = match.groups()
+        if via:
+            points |= {(metal, int(x), int(y)) for metal in VIA_LAYERS.get(via, []) if metal.startswith("M")}
+        elif left is None:
+            points.add((layer, int(x), int(y)))
+            points.add((layer, int(x) if x2 == "*" else int(x2), int(y) if y2 == "*" else int(y2)))
+    split = []
+    for line in kept:
+        match = SEGMENT.match(routing_text(line))
+        layer, taper, x, y, extension, x2, y2, extension2, left, _, _, _, via = match.groups()
+        if via or left is not None:
+            split.append(line)
+            continue
+        start = (int(x), int(y))
+        end = (int(x) if x2 == "*" else int(x2), int(y) if y2 == "*" else int(y2))
+        inside = sorted(point[1:] for point in points if point[0] == layer and point[1:] not in (start, end)
+                        and min(start[0], end[0]) <= point[1] <= max(start[0], end[0])
+                        and min(start[1], end[1]) <= point[2] <= max(start[1], end[1]))
+        if not inside:
+            split.append(line)
+            continue
+        if start > end:
+            start, end, extension, extension2 = end, start, extension2, extension
+        corners = [start] + inside + [end]
+        ends = [extension] + [None] * len(inside) + [extension2]
+        for number in range(len(corners) - 1):
+            (ax, ay), (bx, by) = corners[number], corners[number + 1]
+            first = f"( {ax} {ay}{'' if ends[number] is None else ' ' + ends[number]} )"
+            second = f"( {bx} {by}{'' if ends[number + 1] is None else ' ' + ends[number + 1]} )"
+            split.append(f"      NEW {layer}{taper or ''} {first} {second}")
+    have = Counter(shapes(split, width_of))
+    kept_new = [line for line in new if not (SEGMENT.match(routing_text(line)).group(13) is None
+                                            and SEGMENT.match(routing_text(line)).group(9) is None
+                                            and all(have[shape] for shape in shapes([line], width_of)))]
+    return split, kept_new
 
 
 def connections(head):
@@ -379,9 +436,12 @@ def components(lines, sections):
 
 def command_compare(args):
     """Nets whose pins or wiring differ, and the layers of the shapes that changed."""
-    widths, vias = read_lef_layers(args.lef)
+    via_rects = {}
+    widths, vias = read_lef_layers(args.lef, via_rects)
     start_lines, start_sections = read_sections(args.start)
     end_lines, end_sections = read_sections(args.end)
+    via_rects.update(def_via_rects(end_lines, end_sections))
+    new_shapes = []
     via_layers = dict(vias)
     via_layers.update(design_vias(start_lines, start_sections))
     via_layers.update(design_vias(end_lines, end_sections))
@@ -397,7 +457,9 @@ def command_compare(args):
     added = sorted((set(end) - set(start)) & expected)
     for name in added:
         if end[name]["routing"]:
-            for shape in shapes(end[name]["routing"], net_width(widths, rules, end[name]["head"])):
+            found = shapes(end[name]["routing"], net_width(widths, rules, end[name]["head"]))
+            new_shapes += metal_rects(found, via_rects)
+            for shape in found:
                 if shape[0] == "via":
                     for layer in via_layers[shape[1]]:
                         via_shapes[layer] += 1
@@ -413,6 +475,7 @@ def command_compare(args):
         new = Counter(shapes(after["routing"], net_width(widths, rules, after["head"])))
         if old != new:
             rerouted.append(name)
+            new_shapes += metal_rects(list(new - old), via_rects)
             for shape in (old - new) + (new - old):
                 if shape[0] == "via":
                     if shape[1] not in via_layers:
@@ -472,6 +535,8 @@ def command_compare(args):
             problems.append(f"net {name} has other pins but is not a changed net")
         for name in sorted(expected - set(rerouted) - set(rewired) - set(added)):
             problems.append(f"changed net {name} is the same in both DEFs")
+    if args.new_shapes:
+        write(args.new_shapes, [" ".join(str(value) for value in rect) for rect in new_shapes] + [""])
     for problem in problems:
         print(f"problem: {problem}")
     print(f"def_splice: {'FAIL' if problems else 'PASS'}")
@@ -820,6 +885,7 @@ def main():
     splice.add_argument("--nets", required=True)
     splice.add_argument("--out", required=True)
     splice.add_argument("--append", action="store_true", help="keep the patched DEF's wiring of the changed nets")
+    splice.add_argument("--lef", action="append", help="LEF of the vias, for --append")
     prune = commands.add_parser("prune", help=command_prune.__doc__)
     prune.add_argument("--def", dest="def_file", required=True, help="patched DEF with the old wiring")
     prune.add_argument("--changes", required=True, help="pin changes, one 'net added|removed instance pin' a line")
@@ -838,6 +904,7 @@ def main():
     compare.add_argument("--lef", action="append", required=True)
     compare.add_argument("--nets", help="the changed nets, which alone may differ")
     compare.add_argument("--layers", nargs="+", metavar="LAYER", help="the layers that alone may change")
+    compare.add_argument("--new-shapes", help="file to list the metal of new shapes, one 'layer box' a line")
     args = parser.parse_args()
     if args.command == "hold":
         command_hold(args)

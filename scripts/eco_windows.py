@@ -119,6 +119,11 @@ def route_boxes(text, units):
     return boxes
 
 
+def pieces(text):
+    """The routing statements of one net, each without its keyword."""
+    return [" ".join(piece.replace(";", " ").split()) for piece in re.split(r"\b(?:ROUTED|NEW)\b", text)[1:]]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--before", required=True, help="DEF of the start layout")
@@ -145,12 +150,14 @@ def main():
         cell_width, cell_height = sizes[master]
         for square in squares((x / units, y / units, x / units + cell_width, y / units + cell_height)):
             touched.setdefault(square, set()).add(f"cell {name}")
-    for name, text in after_nets.items():
-        if before_nets.get(name) == text:
-            continue
-        for box in route_boxes(text, units):
-            for square in squares(box):
-                touched.setdefault(square, set()).add(f"net {name}")
+    # Of a net that both layouts hold, only the pieces of routing that differ
+    for name in set(after_nets) | set(before_nets):
+        before = set(pieces(before_nets.get(name, "")))
+        after = set(pieces(after_nets.get(name, "")))
+        for piece in before ^ after:
+            for box in route_boxes("NEW " + piece, units):
+                for square in squares(box):
+                    touched.setdefault(square, set()).add(f"net {name}")
 
     drawn = {}
     for folder in args.drc:

@@ -142,7 +142,7 @@ foreach inst [$block getInsts] {
   set yh [expr {$rows - ([$box yMin] - $origin_y) * $tile_scale}]
   for {set row [expr {max(0, int($yl))}]} {$row < $yh && $row < $rows} {incr row} {
     set height_share [expr {min($yh, $row + 1) - max($yl, $row)}]
-    for {set column [expr {int($xl)}]} {$column < $xh && $column < $columns} {incr column} {
+    for {set column [expr {max(0, int($xl))}]} {$column < $xh && $column < $columns} {incr column} {
       set share [expr {$height_share * (min($xh, $column + 1) - max($xl, $column))}]
       set index [expr {$row * $columns + $column}]
       lset cover $index [expr {[lindex $cover $index] + $share}]
@@ -210,26 +210,33 @@ foreach net $trunks {
 }
 
 # Wires of a fix
-# The nets listed in PICTURE_FIX_NETS, each shape at least two pixels wide
-set fix_nets 0
-if {[info exists ::env(PICTURE_FIX_NETS)]} {
-  set handle [open $::env(PICTURE_FIX_NETS)]
+# The new metal listed in PICTURE_FIX_SHAPES, one "layer xMin yMin xMax yMax"
+# a line, each shape at least two pixels wide
+set fix_shapes 0
+if {[info exists ::env(PICTURE_FIX_SHAPES)]} {
+  set handle [open $::env(PICTURE_FIX_SHAPES)]
   set half [expr {1.0 / $scale}]
-  foreach name [split [string trim [read $handle]] "\n"] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-      error "fix net $name is not routed in $::env(PICTURE_DEF)"
+  foreach line [split [string trim [read $handle]] "\n"] {
+    if {[llength $line] != 5} {
+      error "not a layer and a box: $line"
     }
-    draw_wire $net $fix_color $half 1 [[$tech findLayer M9] getRoutingLevel]
-    incr fix_nets
+    lassign $line layer xl yl xh yh
+    set x [expr {($xl + $xh) / 2.0}]
+    set y [expr {($yl + $yh) / 2.0}]
+    fill [list [expr {min($xl, $x - $half)}] [expr {min($yl, $y - $half)}] \
+      [expr {max($xh, $x + $half)}] [expr {max($yh, $y + $half)}]] $fix_color
+    incr fix_shapes
   }
   close $handle
+  if {$fix_shapes == 0} {
+    error "$::env(PICTURE_FIX_SHAPES) lists no shape"
+  }
 }
 
 # Spares
 # Marked where PICTURE_SPARES matches instance names, each cell as a dot of
-# three pixels so that a group shows at this scale. A spare whose output
-# drives a net is a used one.
+# three pixels so that a group shows at this scale. A spare other than a
+# tie cell whose output drives a net is a used one.
 set spares 0
 set used 0
 if {[info exists ::env(PICTURE_SPARES)]} {
@@ -237,10 +244,12 @@ if {[info exists ::env(PICTURE_SPARES)]} {
   foreach inst [$block getInsts] {
     if {[string match $::env(PICTURE_SPARES) [$inst getName]]} {
       set color $spare_color
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-          set color $used_color
-          incr used
+      if {![string match TIE* [[$inst getMaster] getName]]} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set color $used_color
+            incr used
+          }
         }
       }
       set box [$inst getBBox]
@@ -275,5 +284,5 @@ append png [chunk IEND ""]
 set handle [open $::env(PICTURE_PNG) wb]
 puts -nonewline $handle $png
 close $handle
-puts "picture $::env(PICTURE_PNG): $width x $height pixels, [llength $macros] macros, [llength $trunks] trunk nets, $spares spares marked, $used of them used, $fix_nets nets of a fix"
+puts "picture $::env(PICTURE_PNG): $width x $height pixels, [llength $macros] macros, [llength $trunks] trunk nets, $spares spares marked, $used of them used, $fix_shapes new shapes of a fix"
 exit

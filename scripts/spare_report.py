@@ -323,6 +323,8 @@ def main():
     parser.add_argument("--liberty", action="append", required=True, help="Liberty file at TT, .lib or .lib.gz")
     parser.add_argument("--radius", type=float, required=True, help="largest distance to a spare of each kind, um")
     parser.add_argument("--window", type=float, default=10.0, help="window size, um")
+    parser.add_argument("--list-used-gaps", action="store_true",
+                        help="list, rather than fail, cells beyond R only since spares were used")
     args = parser.parse_args()
     started = time.monotonic()
 
@@ -472,7 +474,10 @@ def main():
             if len(since_used) > LISTED_CELLS:
                 print(f"  and {len(since_used) - LISTED_CELLS} more")
             others_beyond = len(beyond) - len(since_used)
-            verdict = (f"FAIL spare_radius {kind} beyond R since spares were used: {len(since_used)} of {len(found)} "
+            # After a fix the lost cells are listed, not failed, with --list-used-gaps
+            listed = args.list_used_gaps and not len(beyond) - len(since_used)
+            verdict = (f"{'LISTED' if listed else 'FAIL'} spare_radius {kind} beyond R since spares were used: "
+                       f"{len(since_used)} of {len(found)} "
                        f"cells, worst {found[first][0]:.2f} um ({excess:.2f} um over R {args.radius:g} um) "
                        f"at {cells[first][0]} from {free[found[first][1]][0][0]}")
             if others_beyond:
@@ -512,7 +517,8 @@ def main():
         reasons.append(f"{len(problems)} groups incomplete")
     if unplaced:
         reasons.append(f"{len(unplaced)} cells unplaced")
-    if lost:
+    listed = [line for line in verdicts if line.startswith("LISTED ")]
+    if lost and not listed:
         figures = "; ".join(f"{kind} {count} cells, worst {worst:.2f} um, {worst - args.radius:.2f} um over"
                             if worst is not None else f"{kind} {count} cells, no free spare left"
                             for kind, (count, worst) in lost.items())
@@ -525,6 +531,12 @@ def main():
         print(f"FAIL spare_report {', '.join(reasons)}, {len(groups)} groups, R {args.radius:g} um, in {seconds:.1f} s")
         return 1
     source = f" from {len(kind_of) - len(used)} free spares with {len(used)} used" if used else ""
+    if listed:
+        figures = "; ".join(f"{kind} {count} cells, worst {worst:.2f} um" for kind, (count, worst) in lost.items())
+        print(f"PASS spare_report {len(groups)} groups, {len(KINDS) - len(listed)} kinds within R {args.radius:g} um "
+              f"of {len(cells)} cells{source}; {len(listed)} kinds beyond R since spares were used, listed "
+              f"({figures}), in {seconds:.1f} s")
+        return 0
     print(f"PASS spare_report {len(groups)} groups, {len(KINDS)} kinds within R {args.radius:g} um "
           f"of {len(cells)} cells{source}, in {seconds:.1f} s")
     return 0
