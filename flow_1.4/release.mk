@@ -65,7 +65,7 @@ release-1.4-synth: $(R14_SOURCE)/design.json
 # Defined inside release 1.2's make alone, as release 1.3's stage is.
 ifdef R14_INNER
 release-1.4-layout: $(R14_DIR)/final/$(DESIGN).def $(R14_DIR)/final/$(DESIGN).v $(R14_DIR)/final/$(DESIGN).gds \
-  $(R14_DIR)/compare.txt
+  $(R14_DIR)/compare.txt $(R14_DIR)/check_drc.pass
 
 release-1.4-synth-run: $(R14_DIR)/synth/$(DESIGN).v
 
@@ -134,6 +134,14 @@ $(R14_DIR)/compare.txt: $(R14_DIR)/final/$(DESIGN).def $(R13_DIR)/final/$(DESIGN
 	  --start $(R13_DIR)/final/$(DESIGN).def >> $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 	cat $@
+
+# The router's rule check over the changed corner, with 2 um around it
+$(R14_DIR)/check_drc.pass: $(R14_FLOW_RESULTS)/6_final.odb $(R14_DIR)/compare.txt flow_1.4/check_drc.tcl
+	@rm -f $@
+	env CHECK_DB=$< CHECK_SHAPES=$(R14_DIR)/new_shapes.txt CHECK_MARGIN_UM=2 CHECK_REPORT=$(R14_DIR)/check_drc.rpt \
+	  $(call layout_script,flow_1.4/check_drc.tcl,$(R14_DIR)/check_drc.log)
+	@grep '^PASS check_drc' $(R14_DIR)/check_drc.log
+	touch $@
 endif
 
 # Synthesis of the patched RTL and the proof of the final netlist

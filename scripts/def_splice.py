@@ -709,7 +709,8 @@ def command_prune(args):
         # Only pieces on the layers given go, and none that holds up a kept
         # piece above them, so that the other masks stay as they are.
         upper = {index for index in range(len(elements)) if any(rect[0] not in args.layers for rect in metal[index])}
-        fixed = upper | {index for index in range(len(elements)) if neighbours[index] & upper}
+        is_via = [SEGMENT.match(routing_text(line)).group(13) is not None for line in elements]
+        fixed = upper | {index for index in range(len(elements)) if neighbours[index] & upper and not is_via[index]}
         dead = {index for index in range(len(elements)) if on_lost[index] and not on_kept[index]}
         if dead & fixed:
             fail(f"net {name}: a piece on a lost pin reaches above {args.layers[-1]}")
@@ -722,6 +723,23 @@ def command_prune(args):
                         after.add(other)
             dead |= after
             wave = after
+        # A via left with a pad that touches nothing else would break the
+        # layer's minimum area, so it goes too.
+        def bare_pad(index):
+            for layer in {rect[0] for rect in metal[index]}:
+                own = [rect for rect in metal[index] if rect[0] == layer]
+                if not any(touch(a, b) for other in neighbours[index] - dead for a in own for b in metal[other]) \
+                        and not any(touch(a, b) for a in own for b in kept_pins):
+                    return True
+            return False
+
+        again = True
+        while again:
+            bare = {index for index in range(len(elements)) if index not in dead and is_via[index] and bare_pad(index)}
+            if bare & fixed:
+                fail(f"net {name}: a via that holds up a piece above {args.layers[-1]} is left with a bare pad")
+            dead |= bare
+            again = bool(bare)
         alive = [index for index in range(len(elements)) if index not in dead]
         if any(on_lost[index] for index in alive):
             fail(f"net {name}: kept wiring still touches a pin that the net lost")
