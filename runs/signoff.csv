@@ -81,3 +81,24 @@ qpx_engine_r13,standard_cell_power_mw,30.4982
 qpx_engine_r13,synth_cells,47490
 qpx_engine_r13,timed_endpoints,70498
 qpx_engine_r13,wire_length_um,685992
+qpx_engine_r14,bench_alt_bank_rate_pct,100
+qpx_engine_r14,bench_full_end_ns,17077
+qpx_engine_r14,bench_full_start_ns,14975
+qpx_engine_r14,bench_idle_end_ns,19213
+qpx_engine_r14,bench_idle_start_ns,17114
+qpx_engine_r14,bench_latency_cycles,7
+qpx_engine_r14,bench_same_bank_burst,14
+qpx_engine_r14,cell_area_um2,11466
+qpx_engine_r14,core_area_um2,39436.1
+qpx_engine_r14,die_area_um2,40301.3
+qpx_engine_r14,excepted_endpoints,4791
+qpx_engine_r14,exceptions,18
+qpx_engine_r14,hold_slack_ns,0.008743
+qpx_engine_r14,max_delays_ns,1.176
+qpx_engine_r14,period_ns,1.176
+qpx_engine_r14,power_mw,89.9478
+qpx_engine_r14,setup_slack_ns,0.043385
+qpx_engine_r14,standard_cell_power_mw,30.4987
+qpx_engine_r14,synth_cells,47667
+qpx_engine_r14,timed_endpoints,70502
+qpx_engine_r14,wire_length_um,686264
