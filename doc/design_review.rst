@@ -573,3 +573,162 @@ release 1.2 are the U rows.
      - moderate
      - Release 1.3 makes no RTL change, so it stays as P2 has it.
      - open
+
+Review of release 1.3, and the fix plan of release 1.4
+------------------------------------------------------
+
+Release 1.3 was read again after its release (V1 to V5, numbered within
+this section). The fix plan of release 1.4 was written into the
+specification before the first layout run and read against the
+requirements and the spare plan's findings X1 to X9 by a reviewer who had
+no part in it, from 03:25 to 03:34 on the day of the fix, before the stage
+first ran at 03:41 (Y1 to Y13). The plan in the specification is the
+revised one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The rehearsal swapped a buffer and an inverter, so a fix with a
+       spare flop, a clock connection, a scan chain cut, or design rules on
+       new wiring was untried (X6).
+     - moderate
+     - Release 1.4 is that fix: a spare flop on a clock net, a chain cut,
+       thirteen spare gates and their wiring, with the design rules of the
+       new windows drawn.
+     - runs r25 to r27
+   * - V2
+     - In the rehearsal's routing session the held clock nets lost their
+       wider spacing rule, so new wires kept only the default spacing from
+       them.
+     - moderate
+     - Blockages on M2 to M4 reach the rule's extra spacing out from every
+       held shape of a net with the rule, and the spacing of every new
+       shape to those nets is measured after the splice. Without the
+       blockages the measure found 10 places below the rule.
+     - ``def_splice.py spacing``, runs r24 and r25
+   * - V3
+     - Release 1.3's layout has 40 draws covering 337 of 418 windows, and
+       81 windows stay undrawn (U1).
+     - moderate
+     - The windows that hold a changed shape of release 1.4 are drawn. The
+       rest of the die stays as U1 has it.
+     - run r27; open for the die
+   * - V4
+     - The spare plan's reviewer read it while the first stage trial ran,
+       not before it.
+     - minor
+     - The fix plan was read before the stage first ran.
+     - this section
+   * - V5
+     - Goals are not judged under ``--only``, so the rehearsal's six
+       rerouted nets were read from the figures and not held to a bound.
+     - minor
+     - Release 1.4's release run judges its goals, the 36 rerouted nets
+       among them.
+     - run r26
+   * - Y1
+     - Seven of the existing nets that the fix taps reach M5 to M7, so
+       routing them again in full would change six masks more than the
+       plan named. Rerouting the clock net in full would move all its
+       sinks.
+     - serious
+     - Existing nets keep their wiring, and only the new pins are routed to
+       it. Drops to lost pins go on M1 to M4 alone. The read multiplexer
+       is the OAI22 of group 43, beside the old inverter, and takes over
+       the route of ``_0501_``. The stage and sign-off's frozen check fail
+       on a change on any other mask.
+     - ``def_splice.py compare``, sign-off frozen, runs r25 and r26
+   * - Y2
+     - Drawing held clock wires wider breaks the width table and the wide
+       spacing rules and covers neighbouring pins.
+     - moderate
+     - Blockages instead of wider wires (V2).
+     - run r24
+   * - Y3
+     - The spacing measure had to cover vias and be seen to fail, and the
+       windows over the edit had to be drawn.
+     - moderate
+     - The measure covers wires, patches and the metal of vias of every new
+       shape. It failed on the layout routed without blockages. The windows
+       of the changed shapes are drawn by seeds chosen from release 1.3's
+       draws, and LVS runs in the release run.
+     - runs r24, r26 and r27
+   * - Y4
+     - The clock net is a third way beside the two of release 1.3, not the
+       job's "net that feeds the leaf gates", and two reasons given were
+       wrong.
+     - moderate
+     - The specification states the third way, corrects the reasons and
+       gives the one that rules out the trunk net. The clock-layer report
+       shows the same 499 trunk nets on M5 to M7.
+     - specification, *Release 1.4*; clock-layer report, run r25
+   * - Y5
+     - The chain table, the shift simulation and the integration notes
+       would keep the old chain, and the hold buffer would add a net.
+     - moderate
+     - ``scripts/trace_chains.tcl`` writes the chain table from the layout,
+       and the shift simulation and the notes follow it. The bound is 36,
+       or 37 with the buffer, which no link needed.
+     - scan shift and chain trace, run r25
+   * - Y6
+     - Two figures cited run r23, which had no record.
+     - minor
+     - Run r23 is recorded.
+     - runs/release_1.4.rst
+   * - Y7
+     - No testbench patch, and the interface still showed ``STATUS`` as
+       read-only.
+     - moderate
+     - The interface gives bit 1, and the testbench patch adds the model,
+       the directed run and random traffic. The new run fails on release
+       1.3's function, and 30 of 31 hand-made mutants fail a run. The one
+       left swaps the priority of set and clear, which decode different
+       addresses and can never meet.
+     - testbench runs, run r25; sign-off mutants, run r26
+   * - Y8
+     - No register pairing for the proof, no configuration, and the tree
+       comparison needs an exception.
+     - moderate
+     - ``signoff/qpx_engine_r14.toml`` excepts the spare flop from the
+       tree comparison with its reason. Sign-off's equivalence pairs the
+       renamed register unaided. The project's own proof takes the stages
+       of the patched synthesis.
+     - sign-off equiv and rtl, runs r25 and r26
+   * - Y9
+     - The standard-cell power bound of 30.96 mW is not 0.1% above release
+       1.3's 30.498 mW.
+     - minor
+     - The bound is the one the job sets. The total power bound of 0.1%
+       binds first, since the macros' power does not change.
+     - goals, run r26
+   * - Y10
+     - The labels of the address terms were wrong.
+     - minor
+     - Corrected.
+     - specification, *Release 1.4*
+   * - Y11
+     - The gated-flop count, the clock net's sinks and their spread were
+       off.
+     - minor
+     - Corrected: 15,602 of 15,758 gated, nine sinks within 6.2 um.
+     - idle-power report, run r25
+   * - Y12
+     - The spacing finding was cited as V2 while the review's V2 was
+       another row, and release 1.4 had no review rows.
+     - minor
+     - This section holds them, with its ids counted within it.
+     - this section
+   * - Y13
+     - The spare coverage after the fix was not stated.
+     - minor
+     - The spare report counts used spares apart and lists the cells that
+       only a used spare kept within R.
+     - spare report, run r25
+

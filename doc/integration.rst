@@ -12,6 +12,70 @@ the west and east edges beside it.
 Figures marked with a run come from the routed layout of that run, and the
 last section names the command that writes each of them.
 
+Release 1.4
+-----------
+
+Release 1.4 is the release 1.3 layout with one functional change made by
+metal and vias alone: ``STATUS`` bit 1, ``RESERVED_OP``, which a write of
+``COMMAND`` with operation 3 sets and a write of 1 clears (interface
+document, *Register port*). The chip top sees no pin or abstract change.
+The outline, the ports, every pin's shape and layer, the pin order, the
+memories and every placed cell, fill included, are release 1.3's, and the
+LEF abstract of ``make handoff`` equals release 1.3's byte for byte. The
+netlist, the SPEF, the GDS and the timing views change, so a top built with
+release 1.3 takes the views of release 1.4 from ``make handoff``. Those of
+release 1.3 come from ``make handoff-1.3``.
+
+For the revision order, the change is confined to these masks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Masks
+     - Release 1.4
+   * - M1, V1, M2, V2, M3, V3, M4
+     - changed (new wires and vias of 36 nets, and the drops of three nets
+       to pins that they gave up)
+   * - every base layer, V0, V4 to V9, M5 to M9, Pad
+     - as release 1.3
+
+The scan chain on ``clk_reg``, chain 15, holds one flop more: 600 flops,
+and it no longer inverts, since every flop inverts its data. The other 15
+chains are as before, 15,758 flops in all. The test program's chain length
+and expected parity for chain 15 change with release 1.4.
+
+The fix took 14 spares from groups 33, 34 and 43 beside the register port.
+The spares left for a later fix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Release 1.3
+     - Used by release 1.4
+     - Left
+   * - NAND2, NOR2
+     - 276 each
+     - 5, 3
+     - 271, 273
+   * - AOI22, OAI22
+     - 138 each
+     - 2, 2
+     - 136, 136
+   * - INVx1, scan flop
+     - 138 each
+     - 1, 1
+     - 137, 137
+   * - XOR2, INVx4, BUFx2, BUFx6f, clock gate
+     - 138 each
+     - 0
+     - 138 each
+
+With the used spares left out, 159 cells now lie beyond 18 um of a free
+NAND2, 213 beyond a free AOI22 and 206 beyond a free OAI22, at most 23.3 um
+(spare report, run r25). They lie around the register port, where a later
+fix takes its gates from groups a little further away.
+
 Release 1.3
 -----------
 
@@ -386,7 +450,8 @@ inverts its data.
 
 That is 15,757 flops (run r11). The scan shift simulation of the final
 netlist shifts a pattern through all 16 chains while every functional input
-toggles at random (run r11).
+toggles at random (run r11). From release 1.4 chain 15 holds 600 flops and
+does not invert (run r25).
 
 Power
 -----

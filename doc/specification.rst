@@ -1302,3 +1302,67 @@ path or check is excepted. The clock-tree comparison lists the spare flop
 as its one new sink, with its reason. The ``clk_reg`` paths through the
 new gates had over 5 ns of setup slack at SS before the change (run r23),
 so the seven gate levels of the new D path set no limit.
+
+Outcome
+~~~~~~~
+
+The stage wired the 14 spares as planned, with two changes that sign-off's
+record runs asked for (run r26). A branch that lands inside a kept wire
+splits it there, so that the extraction reads the net as one piece, and a
+via that pruning leaves with a bare pad goes too, since its pad broke the
+M3 minimum area. The stage also runs the router's rule check over the
+changed corner of the final layout, since the held-wire session reads
+faults on held wiring as harmless. Only M1 to M4 and V1 to V3 changed,
+36 nets in all, and no new shape lies below the clock tree's spacing rule.
+Both new scan links came out above +10.0 ps of hold at FF, so no hold
+buffer was needed, and the flop's clock moved its nine neighbours' arrival
+by about 1 ps, all together.
+
+Sign-off of release 1.4 against release 1.3 (runs r26 and r21):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - Cells added, moved, removed, resized
+     - 2,208, 0, 0, 0 against release 1.2
+     - 0, 0, 0, 0
+   * - Nets rerouted
+     - 401 against release 1.2
+     - 36
+   * - Cell area (um2)
+     - 11,466.03
+     - 11,466.03
+   * - Sign-off power (mW)
+     - 89.947
+     - 89.948
+   * - of which standard cells (mW)
+     - 30.498
+     - 30.499
+   * - Setup at SS / TT / FF, functional (ps)
+     - +43.4 / +205.4 / +282.0
+     - +43.4 / +207.1 / +281.8
+   * - Setup at SS / TT / FF, shift (ps)
+     - +883.7 / +987.0 / +1,042.8
+     - +883.7 / +987.0 / +1,042.8
+   * - Hold at SS / TT / FF, functional (ps)
+     - +34.4 / +19.1 / +8.9
+     - +34.4 / +19.1 / +8.7
+   * - Hold at SS / TT / FF, shift (ps)
+     - +34.4 / +19.1 / +10.0
+     - +34.4 / +19.1 / +9.9
+   * - Wire length (um)
+     - 685,992
+     - 686,264
+   * - IR drop
+     - 0.753%
+     - 0.753%
+   * - Scan chain 15
+     - 599 flops, inverting
+     - 600 flops, not inverting
+
+The spare report, with the used spares left out, leaves 159 cells beyond
+18 um of a free NAND2, 213 of a free AOI22 and 206 of a free OAI22, at
+most 23.3 um, all around the register port. The other kinds keep R.

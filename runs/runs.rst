@@ -240,3 +240,53 @@ stage.
      - not run
      - 11,466
      - release_1.3.rst
+   * - r23
+     - layout of c1a1f34
+     - release 1.4 plan: slack at the fix's pins on release 1.3, flow's extraction
+     - +4,982.9 (register port)
+     - 0
+     - +22.2 (shift, FF)
+     - not run
+     - not run
+     - 11,466
+     - release_1.4.rst
+   * - r24
+     - scratch, on release 1.3
+     - release 1.4 stage trials: held-wire branches, ties, blockages for the spacing rule
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0 on new shapes
+     - 11,466
+     - release_1.4.rst
+   * - r25
+     - 99edb1c to 426e66c
+     - release 1.4 stage, frozen, equivalence, proof, reports, testbench before and after
+     - +43.4 (sign-off, r26)
+     - 0
+     - +55.3 (new flop, FF)
+     - 0
+     - 0
+     - 11,466
+     - release_1.4.rst
+   * - r26
+     - 426e66c
+     - release 1.4 record runs: parasitics, then minimum area, then sign-off
+     - +43.4
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 11,466
+     - release_1.4.rst
+   * - r27
+     - layout of 426e66c
+     - release 1.4 drc draws of the 9 changed windows, seeds 5 and 38
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - 11,466
+     - release_1.4.rst
