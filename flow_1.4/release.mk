@@ -153,7 +153,7 @@ release-1.4-equivalence: release-1.4 $(R14_SOURCE)/design.json
 release-1.4-proof: $(R14_DIR)/synth/$(DESIGN).v $(R14_EQUIVALENCE_PASS)
 
 # The stage and the frozen check, and the patched copy's RTL and testbench, for CI
-release-1.4-ci: release-1.4
+release-1.4-ci: release-1.4 $(R14_SOURCE)/design.json
 	signoff run $(R14_SIGNOFF_CONFIG) --only frozen --out $(BUILD)/signoff/r14_frozen
 
 release-1.4-rtl: $(R14_SOURCE)/design.json
