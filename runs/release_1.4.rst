@@ -8,7 +8,7 @@ release-1.4``, and its sign-off configuration is
 ``signoff/qpx_engine_r14.toml``. The layout was built on the release 1.3
 layout of run r19, which the same build gave again with that run's
 checksums (DEF 2bb63b78, netlist 623cfaa8). The released layout, built at
-commit 426e66c, has the checksums DEF 111b3205 and netlist 827466d0. The
+commit 426e66c, has the checksums DEF 6ad5b989 and netlist c4849c36. The
 netlist has stayed the same since the first stage run, while two fixes
 found by the record runs changed the wiring (run r26).
 
@@ -119,7 +119,7 @@ relation between the registers and gave no answer, with the stages of
 release 1.2's synthesis and then of the patched one as its guide. With the
 spare flop named after its register in the proof's copy of the netlist it
 proved them equal in 59 s, and on a copy with inputs A1 and B1 of the
-next-state OAI22 swapped it ended NOT-EQUIVALENT.
+next-state OAI22 swapped it found them different.
 
 The project's reports on the layout all passed:
 
@@ -256,9 +256,18 @@ spacing alone, so the rule's spacing rests on the stage's own measure.
    * - Figure
      - Release 1.3
      - Release 1.4
-   * - Spares used, free
-     - 0, 1,794
-     - 14 (5 NAND2, 3 NOR2, 2 AOI22, 2 OAI22, 1 INVx1, 1 flop), 1,780
+   * - Spares used, free: NAND2, NOR2
+     - 0, 276 each
+     - 5 and 3 used; 271 and 273 free
+   * - Spares used, free: AOI22, OAI22, INVx1, flop
+     - 0, 138 each
+     - 2, 2, 1 and 1 used; 136, 136, 137 and 137 free
+   * - Spares used, free: XOR2, INVx4, BUFx2, BUFx6f, clock gate
+     - 0, 138 each
+     - none used; 138 each free
+   * - Spares in all
+     - 1,794 free
+     - 14 used, 1,780 free
    * - Cell area (um2)
      - 11,466.03
      - 11,466.03
@@ -327,3 +336,82 @@ seed 5 draw was stopped with the record run when the layout changed. The
 minimum-area fault of the second layout lay in window 5,10, which seed 38
 does not cut, so the passing draw there says nothing of it. The rest of the die has release 1.3's base and wiring,
 and its coverage is release 1.3's (finding V3).
+
+Run r29: CI from a clean checkout
+---------------------------------
+
+``.ci/run`` ran on clean clones with an empty home folder and no other
+environment than ``PATH`` and ``FLOW_HOME``, beside ``make signoff`` of run
+r28. On 2e5374b it took 2,267 s and failed one step, ``release-1.4-ci``:
+
+.. code-block:: none
+
+    ERROR frozen       0 of 1 items passed, 0 s
+            error run: design: there is no file build/eco/reserved_op_flag/source/design.json
+    12 passed, 1 failed
+
+The step now makes the patched copy first (a897168), and CI on a clean
+clone of a897168 passed every step in 2,430 s:
+
+.. code-block:: none
+
+    == release-1.4-ci
+    PASS  frozen       19 of 19 items passed
+    == release-1.4-equivalence
+    (the proof of the final netlist against the patched RTL: equivalent)
+    == release-1.4-rtl
+    PASS  mutants      2 of 2 items passed, 140 s
+    13 passed, 0 failed
+
+Run r28: ``make signoff`` from a clean checkout
+-----------------------------------------------
+
+A clean clone of commit 2e5374b, with ``build`` linked to an empty folder
+and an empty home folder, ran ``make signoff`` once. It took 9,808 s (2 h
+43 min) and ended with exit 0. The five layouts were rebuilt with the
+checksums of runs r15, r17, r19 and r26:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - DEF
+     - Netlist
+     - ``--release`` run
+   * - 1.0
+     - 3141589d
+     - f3d4afa4
+     - SIGNOFF PASS qpx_engine: 29 passed
+   * - 1.1
+     - 1a7c4e92
+     - 7bf18445
+     - SIGNOFF PASS qpx_engine_eco1: 30 passed
+   * - 1.2
+     - fca8a084
+     - 52e618e2
+     - SIGNOFF PASS qpx_engine_r12: 30 passed
+   * - 1.3
+     - 2bb63b78
+     - 623cfaa8
+     - SIGNOFF PASS qpx_engine_r13: 30 passed
+   * - 1.4
+     - 6ad5b989
+     - c4849c36
+     - SIGNOFF PASS qpx_engine_r14: 30 passed
+
+.. code-block:: none
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       19 of 19 items passed, 268 s
+    PASS  lvs          7 of 7 items passed, 372 s
+    PASS  drc          3 of 3 items passed, 882 s
+    PASS  goals        24 of 24 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS qpx_engine_r14: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS spare_report 138 groups, 8 kinds within R 18 um of 64747 cells from 1780 free spares with 14 used; 3 kinds beyond R since spares were used, listed (...)
+    PASS abstract: build/handoff/qpx_engine.lef equals release 1.3's
+
+The clone lay in the workspace, so the lock check ran for every release.
+The reports, spare reports and hand-off views of all five releases were
+written after the sign-off runs, each in its own make target, and none
+failed.

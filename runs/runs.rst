@@ -290,3 +290,23 @@ stage.
      - 0
      - 11,466
      - release_1.4.rst
+   * - r28
+     - 2e5374b, clean checkout
+     - ``make signoff``: five releases to GDS, sign-off with --release, reports, spare reports, hand-off views
+     - +43.4
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 11,466
+     - release_1.4.rst
+   * - r29
+     - 2e5374b, then a897168, clean checkout
+     - CI (``.ci/run``) with the release 1.4 steps
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 11,466
+     - release_1.4.rst

@@ -12,7 +12,7 @@ per cycle. A register port on its own clock installs, tears down and reads
 back pairs. The block is one flat hard macro on ASAP7, closed at 850 MHz at
 the ten-year grade.
 
-The block has four releases. Release 1.0 is the first closure. Release 1.1
+The block has five releases. Release 1.0 is the first closure. Release 1.1
 is release 1.0 with one ECO: reliable-connection opcode 0x15 is reserved, and
 a descriptor that carries it now takes the slow path, where release 1.0
 translated it (see [eco/op15_slow_path](eco/op15_slow_path/README.rst)).
@@ -21,54 +21,61 @@ outline, pins and ports, laid out for lower power and area by the flow in
 `flow_1.2/` (specification, *Release 1.2*). Release 1.3 is the release 1.2
 layout with 138 groups of spare cells in its free sites, put in by
 `flow_1.3/spares.tcl` without moving any cell, so that a late fix can be
-made in metal and vias alone (specification, *Release 1.3*).
+made in metal and vias alone (specification, *Release 1.3*). Release 1.4 is
+a metal-only revision of release 1.3: `STATUS` gains bit 1, `RESERVED_OP`,
+set by a `COMMAND` write of operation 3 and cleared by writing 1 to it,
+built from 14 of the spares by `flow_1.4/fix.tcl` with only M1 to M4 and V1
+to V3 changed (see [eco/reserved_op_flag](eco/reserved_op_flag/README.rst)
+and the specification, *Release 1.4*).
 
-<img src="runs/layout_1.3.png" alt="Routed block of release 1.3: memories in blue, standard-cell density in grey, clock tree in red, spare cells in green" width="360">
+<img src="runs/layout_1.4.png" alt="Routed block of release 1.4: memories in blue, standard-cell density in grey, clock tree in red, spare cells in green, used spares in orange, the fix's new wires in purple" width="360"> <img src="runs/layout_1.4_fix.png" alt="The corner of release 1.4 around the register port: the fix's new wires in purple between spare groups 33, 34 and 43" width="360">
 
 ## Targets and results
 
-The figures of release 1.3 come from its release run, `signoff run
-signoff/qpx_engine_r13.toml --release`, inside `make signoff` from a clean
-checkout of commit acad1fe (run r21), whose layout has the checksums of the
-layout built at c1a1f34 (run r19), and from the project's reports on that
-layout. Those of release 1.2 come from its release run on the layout of
-419d817 (run r17). See [runs/release_1.3.rst](runs/release_1.3.rst) and
-[runs/release_1.2.rst](runs/release_1.2.rst). The memory has a typical-only
+The figures of release 1.4 come from its record run, `signoff run
+signoff/qpx_engine_r14.toml --record`, on the layout built at 426e66c
+(run r26), from its release run inside `make signoff` from a clean checkout
+of 2e5374b (run r28), and from the project's reports on that layout
+(run r25). Those of release 1.3 come from its release run inside `make
+signoff` from a clean checkout of acad1fe (run r21). See
+[runs/release_1.4.rst](runs/release_1.4.rst) and
+[runs/release_1.3.rst](runs/release_1.3.rst). The memory has a typical-only
 timing view, so every path that touches it is an estimate.
 
-Release 1.3 is signed off: its release run ended in **SIGNOFF PASS**, 29
-passed, with nothing open (goals 25 of 25, record 23 of 23, frozen 7 of 7).
-In the same run of `make signoff`, on the same build, the configurations of
-releases 1.0, 1.1 and 1.2 gave SIGNOFF PASS with `--release` (28, 29 and 29
-passed). The lock check was not applicable in that clean checkout, which
-had no lock folder beside it; on the working tree it passed (run r19).
+Release 1.4 is signed off: its release run ended in **SIGNOFF PASS**, 30
+passed, with nothing open (lock 2 of 2, frozen 19 of 19, goals 24 of 24,
+record 23 of 23, LVS 7 of 7). In the same run of `make signoff`, on the
+same build, the configurations of releases 1.0, 1.1, 1.2 and 1.3 gave
+SIGNOFF PASS with `--release` (29, 30, 30 and 30 passed).
 
-| Target | Requirement | Release 1.3 | Release 1.2 | Source |
+| Target | Requirement | Release 1.4 | Release 1.3 | Source |
 |---|---|---|---|---|
-| Core clock | 850 MHz at SS 0.63 V 100 C, hold also at FF | setup +43.4 ps at SS; hold +8.9 ps at FF, +34.4 ps at SS | setup +43.4 ps; hold +8.3 ps at FF, +34.4 ps at SS | sign-off runs |
-| Modes | functional and scan shift at 100 MHz | both at SS, TT and FF; shift setup +883.7 ps, shift hold +10.0 ps at FF | shift setup +883.7 ps, hold +9.1 ps at FF | sign-off runs |
-| Clock uncertainty, port budgets | 35/8 ps; IB 470 ps, Ethernet 590 ps, register port and scan 4 ns | met at every corner; port skew 22.8 ps at SS (limit 58.8) | port skew 22.8 ps | sign-off runs |
-| Clock tree | trunk on M5 to M7 | release 1.2's tree: insertion 263.3 ps at SS, skew 39.1 ps; 499 of 499 trunk nets on M5 to M7 | the same | sign-off runs, clock-layer report |
-| Grade | 4% aging, 150 ps data and 80 ps clock slew | 135.1 ps data, 66.5 ps clock at SS | 135.1 ps, 66.5 ps | end-of-life report |
+| Core clock | 850 MHz at SS 0.63 V 100 C, hold also at FF | setup +43.4 ps at SS; hold +8.7 ps at FF, +34.4 ps at SS | setup +43.4 ps; hold +8.9 ps at FF, +34.4 ps at SS | sign-off runs |
+| Modes | functional and scan shift at 100 MHz | both at SS, TT and FF; shift setup +883.7 ps, shift hold +9.9 ps at FF | shift setup +883.7 ps, hold +10.0 ps at FF | sign-off runs |
+| Clock uncertainty, port budgets | 35/8 ps; IB 470 ps, Ethernet 590 ps, register port and scan 4 ns | met at every corner (slack, clocks and constrained checks) | met | sign-off runs |
+| Clock tree | trunk on M5 to M7 | release 1.3's tree with the spare flop as one more sink on a leaf net; 499 of 499 trunk nets on M5 to M7 | 499 of 499 | sign-off runs, clock-layer report |
+| Grade | 4% aging, 150 ps data and 80 ps clock slew | met: end-of-life report passes at both corners and modes | met | end-of-life report |
 | Latency, throughput | at most 8 cycles; one descriptor per cycle per slice | 7 cycles; 100 per 100 cycles | the same | testbench |
-| Outline, pins, abstract | release 1.2's, for a drop-in | outline, pins, pin order, ports, placement and tree of release 1.2 (frozen check); LEF abstract equal to release 1.2's | those of release 1.1 (frozen check) | sign-off runs, `make handoff` |
+| Outline, pins, abstract | release 1.3's, for a drop-in | base layers, outline, pins, pin order and ports of release 1.3 (frozen check); LEF abstract equal to release 1.3's | those of release 1.2 | sign-off runs, `make handoff` |
 | Vt mix | SLVT at most 32% | 2.1% SLVT | 2.1% SLVT | Vt mix report |
-| Idle power | at most 15% of full load, 90% of flops gated | 8.8%, 99.0% of the block's 15,757 flops gated (138 spare flops counted apart) | 8.8%, 99.0% | idle-power report |
+| Idle power | at most 15% of full load, 90% of flops gated | 8.8%, 99.0% of 15,758 flops gated (137 spare flops counted apart) | 8.8%, 99.0% of 15,757 | idle-power report |
 | Static IR drop | 3% per rail | 0.753% | 0.753% | sign-off runs |
-| DRC, LVS | no violation beyond a stock block's | 0 router and 0 DRC violations; LVS clean; 40 draws cover 337 of 418 windows | 0 and 0; one draw of 84 of 418 windows | sign-off runs, drc draws |
+| DRC, LVS | no violation beyond a stock block's | 0 router and 0 DRC violations; LVS clean; the 9 changed windows drawn | 0 and 0; 40 draws cover 337 of 418 windows | sign-off runs, drc draws |
 
-Release 1.3 adds spares and keeps release 1.2's closure:
+Release 1.4 changes metal only and keeps release 1.3's closure:
 
-| Spare target | Bar | Release 1.3 | Met | Source |
+| Fix target | Bar | Release 1.4 | Met | Source |
 |---|---|---|---|---|
-| Cells added, moved, removed, resized | 2,208 added (138 groups of 16), none moved, removed or resized | 2,208, 0, 0, 0 | yes | sign-off frozen check |
-| Spare and tie area | 1% to 3% of 11,198.4 um2 | 249.5 + 18.1 = 267.6 um2 (2.4%) | yes | spare report |
-| Radius | one spare of each kind within 18 um of every placed cell | at most 17.4 um (flop), 16.9 um (strong inverter) | yes | spare report |
+| Cells added, moved, removed, resized | none | 0, 0, 0, 0 | yes | sign-off frozen check |
+| Masks | as few as the edit allows; fail on any other | M1 to M4 and V1 to V3 changed; base layers, V4 to V9, M5 to M9 as release 1.3 | yes | stage compare, sign-off frozen check |
+| Nets rerouted | at most 36 | 36 (13 new, 18 kept with branches, 5 routed again in full) | yes | sign-off frozen check |
 | Cell area | at most 11,466.04 um2 | 11,466.03 um2 | yes | sign-off runs |
-| Sign-off `power_mw` | at most 1% above 89.944 mW | 89.947 mW (standard cells 30.498) | yes | sign-off runs |
-| Timing against release 1.2 | no figure worse by more than 5 ps; hold at FF at least +7.6 ps | worst change -1.6 ps (setup at TT); hold at FF +8.9 and +10.0 ps | yes | sign-off runs |
-| Nets rerouted | at most 414 | 401: 276 tie nets and 125 neighbours, none a clock net | yes | sign-off frozen check |
-| Metal-only fix, rehearsed | logic and timing pass with the base layers held | one gate a slice swapped for a spare; 6 nets rerouted on M1 to M4; logic and timing pass | yes | rehearsal, run r22 |
+| Sign-off `power_mw` | at most 0.1% above 89.947 mW; standard cells at most 30.96 mW | 89.948 mW (standard cells 30.499) | yes | sign-off runs |
+| Timing against release 1.3 | no figure worse by more than 2 ps; hold at FF at least +7.6 ps | worst change -0.2 ps (setup at FF, hold at FF); hold at FF +8.7 and +9.9 ps | yes | sign-off runs |
+| Clock tree's spacing rule | new wires at the rule's spacing from the clock nets | 0 new shapes below it, measured on 1,131 shapes | yes | stage spacing check |
+| Scan chain | the flop in its chain, traced and shifted | chain 15: 600 flops, not inverting; shift simulation passes | yes | chain trace, scan shift |
+| Function | `STATUS` bit 1 as specified | new run fails on release 1.3's function and passes on the patched RTL; equivalence and RTL checks pass | yes | testbench, sign-off |
+| Spares after the fix | used counted apart, radius of the free ones | 14 used; 8 kinds within 18 um; NAND2, AOI22 and OAI22 leave 159, 213 and 206 cells beyond R, at most 23.3 um, listed | listed | spare report |
 
 ## Releases
 
@@ -80,15 +87,16 @@ configuration and its record.
 | 1.0 | c6abb7b, with the layout of ae7ca23 | `signoff/qpx_engine.toml` | `build/final/` | `make handoff-1.0` | [runs/release_1.0.rst](runs/release_1.0.rst) |
 | 1.1 | 4788b82 | `signoff/qpx_engine_eco1.toml` | `build/eco/op15_slow_path/final/` | `make handoff-1.1` | [runs/release_1.1.rst](runs/release_1.1.rst) |
 | 1.2 | 2add9a3 | `signoff/qpx_engine_r12.toml` | `build/release_1.2/final/` | `make handoff-1.2` | [runs/release_1.2.rst](runs/release_1.2.rst) |
-| 1.3 | acad1fe, with the layout of c1a1f34 | `signoff/qpx_engine_r13.toml` | `build/release_1.3/final/` | `make handoff` | [runs/release_1.3.rst](runs/release_1.3.rst) |
+| 1.3 | acad1fe, with the layout of c1a1f34 | `signoff/qpx_engine_r13.toml` | `build/release_1.3/final/` | `make handoff-1.3` | [runs/release_1.3.rst](runs/release_1.3.rst) |
+| 1.4 | 2e5374b, with the layout of 426e66c | `signoff/qpx_engine_r14.toml` | `build/release_1.4/final/` | `make handoff` | [runs/release_1.4.rst](runs/release_1.4.rst) |
 
-Releases 1.0, 1.1 and 1.2 stay buildable. Their RTL, testbench, constraints
-and flow scripts are frozen. `make signoff` from a clean checkout of
-acad1fe with an empty build folder (run r21) rebuilt all four layouts to
-the DEF and netlist checksums of runs r15, r17 and r19 (1.0: 3141589d and
-f3d4afa4; 1.1: 1a7c4e92 and 7bf18445; 1.2: fca8a084 and 52e618e2; 1.3:
-2bb63b78 and 623cfaa8), and gave SIGNOFF PASS with `--release` on all four
-configurations.
+Releases 1.0 to 1.3 stay buildable. Their RTL, testbench, constraints and
+flow scripts are frozen. `make signoff` from a clean checkout of
+2e5374b with an empty build folder (run r28) rebuilt all five layouts to
+the DEF and netlist checksums of runs r15, r17, r19 and r26 (1.0: 3141589d
+and f3d4afa4; 1.1: 1a7c4e92 and 7bf18445; 1.2: fca8a084 and 52e618e2; 1.3:
+2bb63b78 and 623cfaa8; 1.4: 6ad5b989 and c4849c36), and gave SIGNOFF PASS with `--release` on all five configurations, the lock
+check included, in 9,808 s (2 h 43 min), with exit 0.
 
 ## Using the repository
 
@@ -106,12 +114,16 @@ the same checks, its early sign-off and the equivalence of its synthesized,
 placed and final netlists against the patched RTL, and for release 1.3 the
 spares stage on release 1.2's routed database, sign-off's frozen check of
 the result against release 1.2 and the proof of its final netlist against
-the patched RTL. It ends with a line `N passed, N failed`. From a clean checkout
-of commit 61f387f with an empty home folder, `.ci/run` took 1,468 s, about
-24 minutes (10 passed, 0 failed), while three design-rule draws ran beside
-it. That is within the 40 minutes allowed for CI with release 1.3, and over
-the 20 minutes that CI first aimed at, because releases 1.2 and 1.3 add
-their own layout and proofs.
+the patched RTL, and for release 1.4 the fix stage on release 1.3's routed
+layout with sign-off's frozen check, the proof of its final netlist against
+the patched RTL, and sign-off of the patched RTL and testbench. It ends with
+a line `N passed, N failed`. From a clean checkout of commit a897168 with an empty home folder and only
+`PATH` and `FLOW_HOME` set, `.ci/run` took 2,430 s, about 41 minutes (13
+passed, 0 failed), while `make signoff` ran beside it (run r29). That is
+within the 45 minutes allowed for CI with release 1.4. An earlier clean run
+of 2e5374b failed `release-1.4-ci` alone (12 passed, 1 failed), since that
+step did not make the patched copy that the frozen check reads; a897168
+mends it.
 
 | Target | What it does |
 |---|---|
@@ -121,11 +133,12 @@ their own layout and proofs.
 | `make reports`, `make eco-reports` | Vt mix, starting utilization, clock-layer report, clock-tree report, end-of-life timing report, idle power and scan shift simulation, on the layout of release 1.0 and of release 1.1 |
 | `make release-1.2`, `make release-1.2-equivalence`, `make release-1.2-reports` | the release 1.2 layout under `build/release_1.2/`, its proofs against the patched RTL, and the reports on it, with the power by kind of cell (`power-groups`) |
 | `make release-1.3`, `make release-1.3-equivalence`, `make release-1.3-reports`, `make spare-report` | the spares stage on the routed release 1.2 database, to GDS under `build/release_1.3/`, the proof of its final netlist against the patched RTL, the reports on it, and the spare report alone |
+| `make release-1.4`, `make release-1.4-synth`, `make release-1.4-equivalence`, `make release-1.4-rtl`, `make release-1.4-reports` | the fix stage on the routed release 1.3 layout, to GDS under `build/release_1.4/`, with its compare and spacing check; the synthesis of the patched RTL that sign-off compares it with; the proof of its final netlist; sign-off of the patched RTL and testbench; and the reports, chain trace and spare report on it |
 | `make rehearsal` | the metal-only fix rehearsed on a copy of release 1.3 under `build/release_1.3/rehearsal/`, and sign-off's logic and timing checks on it |
-| `make handoff`, `make handoff-1.2`, `make handoff-1.1`, `make handoff-1.0` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of release 1.3 under `build/handoff/` (its LEF compared with release 1.2's), of release 1.2 under `build/handoff_1.2/`, of release 1.1 under `build/handoff_1.1/` or of release 1.0 under `build/handoff_1.0/`, each checked against its layout |
-| `make signoff` | releases 1.0 and 1.2 built side by side, then 1.1 on 1.0 and 1.3 on 1.2, the sign-off command with `--release` on the four configurations, the reports and spare report on the layouts and the views of all four |
+| `make handoff`, `make handoff-1.3`, `make handoff-1.2`, `make handoff-1.1`, `make handoff-1.0` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of release 1.4 under `build/handoff/` (its LEF compared with release 1.3's), of release 1.3 under `build/handoff_1.3/`, of release 1.2 under `build/handoff_1.2/`, of release 1.1 under `build/handoff_1.1/` or of release 1.0 under `build/handoff_1.0/`, each checked against its layout |
+| `make signoff` | releases 1.0 and 1.2 built side by side, then 1.1 on 1.0, 1.3 on 1.2 and 1.4 on 1.3, the sign-off command with `--release` on the five configurations, the reports and spare reports on the layouts and the views of all five |
 | `make model` | the protocol and pipeline model checks (outside CI; needs Debian's `rumur`) |
-| `make picture`, `make picture-1.2`, `make picture-1.3` | the layout pictures of release 1.0, of release 1.2 and of release 1.3 (above), in `runs/` |
+| `make picture`, `make picture-1.2`, `make picture-1.3`, `make picture-1.4` | the layout pictures of release 1.0, of release 1.2, of release 1.3 and of release 1.4 with the fix's corner (above), in `runs/` |
 
 Needed tools: OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`,
 OpenROAD, Yosys, Verilator, KLayout, Python 3, GNU patch, the installed sign-off command
@@ -146,12 +159,13 @@ step. `build/` may be a link to a cache folder.
 | `flow/` | the layout settings and the floorplan, pin, power, scan, clock, routing and ECO hooks of release 1.0 |
 | `flow_1.2/` | the release 1.2 configuration, which includes release 1.0's, and its hooks |
 | `flow_1.3/` | the spares stage of release 1.3 on release 1.2's routed database, its make rules, and the rehearsal's edit and held-wire routing |
-| `scripts/` | the grade generator, the flow checks, the report scripts and the ECO's netlist and window comparisons |
+| `flow_1.4/` | the fix of release 1.4 on release 1.3's routed layout and its make rules |
+| `scripts/` | the grade generator, the flow checks, the report scripts, the ECOs' netlist and window comparisons, and the held-wire routing tools of a metal-only fix |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `eco/` | the ECO of release 1.1: its RTL and testbench patches, its script on the routed database and its record |
-| `signoff/` | the sign-off configurations of the four releases and of the rehearsal, the settings they share, the locked limits and the open items |
+| `eco/` | the function changes after release 1.0: release 1.1's and release 1.4's RTL and testbench patches, and release 1.1's script on the routed database |
+| `signoff/` | the sign-off configurations of the five releases and of the rehearsal, the settings they share, the locked limits and the open items |
 | `doc/` | specification, interface, integration notes, design review, model checking |
-| `runs/` | the run table, the run records, the sign-off figures and the layout picture |
+| `runs/` | the run table, the run records, the sign-off figures and the layout pictures |
 
 ## Status
 
@@ -179,6 +193,27 @@ straps are dense rather than sparse, for IR drop.
 
 Open items and known limits:
 
+- Release 1.4 leaves 159 cells beyond 18 um of a free NAND2, 213 beyond a
+  free AOI22 and 206 beyond a free OAI22, at most 23.3 um, all around the
+  register port, because the fix used the spares there. The spare report
+  lists them and passes with them listed, and fails on any cell beyond R
+  for another reason. The other eight kinds stay within R, the flop at
+  17.4 um as before (run r25).
+- Release 1.4's clock choice is a third way beside the two of release 1.3:
+  the flop joins the leaf net of its free-running chain neighbours, not the
+  net that feeds the leaf gates that the job named (design review, Y4).
+- The project's proof of release 1.4 names the spare flop after its
+  register in its copy of the netlist, since under its layout name the
+  proof found no relation between the registers. Sign-off's equivalence
+  needs no such help.
+- The held-wire session of a metal-only fix sees the kept wiring of a net
+  as special wiring beside a pin of one of its wires, and reads the
+  violations between held objects as harmless (58,012 in release 1.4's
+  session, none on a new shape). The new wiring's design rules rest on the
+  drc draws of its 9 windows and on LVS.
+- The clock tree's non-default spacing is kept by the flow's router only
+  away from pins: on release 1.3, 223 places of a sample of 2,988 nets lie
+  below it on M2, all from the first layout. Release 1.4 adds none.
 - Design-rule coverage is sampled. On the release 1.3 layout, 40 draws
   cover 337 of the 418 windows, and the stopping rule of five draws in a
   row without a new window was not reached (three in a row at most). Of
@@ -186,19 +221,13 @@ Open items and known limits:
   the sparse bands beside the link strips, and 17 of those hold spares
   (208 spare cells in 15 groups). `scripts/drc_coverage.py` lists the draw
   that first covered each window and fails while any window is undrawn
-  ([runs/drc_coverage_1.3.rst](runs/drc_coverage_1.3.rst)). Release 1.1
-  has 33 draws covering 345 windows
-  ([runs/drc_coverage_1.1.txt](runs/drc_coverage_1.1.txt)).
+  ([runs/drc_coverage_1.3.rst](runs/drc_coverage_1.3.rst)). On release
+  1.4 the 9 windows that hold a changed shape are each drawn at least once (run
+  r27); the rest of the die is release 1.3's. Release 1.1 has 33 draws
+  covering 345 windows ([runs/drc_coverage_1.1.txt](runs/drc_coverage_1.1.txt)).
 - Release 1.2's layout keeps only the default draw of 84 windows (finding
   U1, [runs/drc_coverage_1.2.txt](runs/drc_coverage_1.2.txt)). Release 1.3 has the same base layers with the spares added, so its
   draws cover the same base.
-- The rehearsal swapped a buffer and an inverter, since no NAND2 or NOR2 of
-  the slow-path cones had a free spare of its kind within 5 um. A fix with a
-  spare flop, the spare clock gate, a chain cut or a clock net is not
-  rehearsed (finding X6), and the rehearsal's wiring got no design-rule or
-  layout check. Its held clock nets lost their wider spacing rule in the
-  routing session, so the new wires keep only the default spacing from
-  them.
 - A fix that adds a level of logic to the worst paths of output
   formatting, translate or the context loop does not fit their slack and
   needs new base masks (finding X3).
@@ -207,14 +236,21 @@ Open items and known limits:
   fails and the plan gives no slack for the link units.
 - Release 1.2's 70 payload clock gates are cells of the layout, not of the
   RTL, so the RTL testbench does not see them (finding U4). The equivalence
-  checks prove them as enables. Release 1.3 keeps them.
-- Hold at FF has 8.9 ps of margin in release 1.3.
+  checks prove them as enables. Releases 1.3 and 1.4 keep them.
+- Hold at FF has 8.7 ps of margin in release 1.4.
 - The simulator targets of `tools/bench.mk` run the frozen release 1.0
-  testbench. The patched testbench runs through sign-off.
+  testbench, without the runs of releases 1.1 and 1.4. The patched
+  testbenches run through sign-off.
+- In the testbench of release 1.4, swapping the priority of set and clear
+  of the new flag can never be seen, since the two decode different
+  addresses. The check of a request seen only during the register-side
+  reset depends on the reset synchronizer being two flops deep, and the
+  busy bit and the flag can not be read set together, since only the
+  register-side reset shows the busy bit and that reset clears the flag.
 - Two rules of the pipeline model are not checked at a size that finishes
   within five minutes (doc/models.rst). The slice-clock check is looser after
   register commands than the rule. The timing views read the two reset pins
   better than the block's bound, and they are listed misses in
   [doc/integration.rst](doc/integration.rst). Sign-off does not trace scan
-  chains, and the project's scan shift simulation does. The memory is a
+  chains, and the project's scan trace and shift simulation do. The memory is a
   black box for DRC and LVS.
