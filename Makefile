@@ -21,6 +21,7 @@ FUNC_SDC := constraints/$(DESIGN).func.sdc
 SHIFT_SDC := constraints/$(DESIGN).shift.sdc
 FLOW_CONFIG := flow/config.mk
 FINAL_DIR := $(BUILD)/final
+FLOORPLAN_SCRIPT := flow/floorplan.tcl
 
 # Hooks and settings of the stages from scan stitching on. They are stamped
 # at their own stage, and the early stamps leave them out.
@@ -145,7 +146,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan $(FLOW_RESULTS)/1_synth.odb
 	@mkdir -p $(FLOW_LOGS)
 	env RESULTS_DIR=$(FLOW_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) PLACE_SITE=$(PLACE_SITE) \
 	  MAKE_TRACKS=$(MAKE_TRACKS) FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
-	  $(call layout_script,flow/floorplan.tcl,$(FLOW_LOGS)/2_0_floorplan.log)
+	  $(call layout_script,$(FLOORPLAN_SCRIPT),$(FLOW_LOGS)/2_0_floorplan.log)
 	$(ORFS) do-floorplan
 
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place $(FLOW_RESULTS)/2_floorplan.odb
@@ -300,6 +301,9 @@ include flow_1.3/release.mk
 
 # Release 1.4: a metal-only fix on the release 1.3 layout
 include flow_1.4/release.mk
+
+# Release 1.5: the 1 GHz grade of release 1.4's function
+include flow_1.5/release.mk
 
 # Die windows that the sign-off design-rule draws covered
 include scripts/drc_coverage.mk

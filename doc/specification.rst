@@ -1366,3 +1366,288 @@ Sign-off of release 1.4 against release 1.3 (runs r26 and r21):
 The spare report, with the used spares left out, leaves 159 cells beyond
 18 um of a free NAND2, 213 of a free AOI22 and 206 of a free OAI22, at
 most 23.3 um, all around the register port. The other kinds keep R.
+
+Release 1.5
+-----------
+
+Release 1.5 is a faster grade of release 1.4's function: the same engine,
+closed at 1 GHz (1.000 ns) at SS, 0.63 V, 100 C, with hold at FF, at the
+same ten-year grade. It drops into release 1.4's site, with the same
+outline, pins, pin order, ports and LEF abstract, so that the chip's
+floorplan takes either grade. It is a new synthesis and layout. The RTL
+changes only where a timing report asked for it, and the function, the
+testbench and every other target stay as they are.
+
+Only the core clock is faster. The register port (10 ns), scan shift
+(10 ns on both clocks), the uncertainty, the grade's derates and slew limits,
+and every port budget in picoseconds stay. The 1 GHz constraints are
+generated from the 850 MHz ones (``make constraints-1ghz``), which changes
+the core period and the crossing and reset bounds of one core period, in
+shift mode too, since the grade's limits bound every ``set_max_delay`` to
+1.000 ns. The Ethernet links then leave 375 ps inside the block after the
+uncertainty, and the IB links 495 ps.
+
+Plan
+~~~~
+
+The plan below was written after the trial and before the first run of the
+grade's flow, and read against the requirements before that run (design
+review, *Review of the release 1.5 plan*).
+
+**Trial (run r30).** Release 1.4's patched RTL was synthesized against the
+1 GHz constraints and placed with release 1.2's flow as it is
+(``make release-1.5-trial``), with scan flops, clock gates, OCV, the aging
+derates and the uncertainty in. Synthesis gave 47,532 cells, of them 15,758
+registers. The outline that release 1.2's floorplan sized from that netlist
+came out equal to release 1.4's. At placement with ideal clocks and before
+timing repair, the worst setup slack at SS was -24.2 ps (18 ends, -129.3 ps
+in all), and hold at FF +12.7 ps. The three worst ends lie in the context
+loop, from ``wb_ib`` and ``wb_roce`` back into themselves, and one end of
+the slow-path decision missed by 2.5 ps.
+
+**Budget by unit.** Each unit has the period less the uncertainty and the
+capture flop's setup, about 935 ps at SS with RVT flops and placement
+estimates. The worst setup slack of each unit at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - 850 MHz, routed (r18)
+     - Trial, placed (r30)
+     - Dominating stage
+     - Means
+   * - Arbiter
+     - +202.6
+     - +171.3
+     - bank decode and round robin
+     - placement
+   * - Context banks and the context loop
+     - +47.0
+     - -24.2
+     - MTU decode, step multiplexer and 24-bit add in MOD
+     - RTL (step look-ahead), then Vt and sizing
+   * - Lock and write-back buffer
+     - +371.8
+     - +256.7
+     - dirty-entry compare
+     - placement
+   * - Translate
+     - +32.7
+     - +34.3
+     - READ steps and their equality in SEL
+     - Vt and sizing
+   * - Output formatting and slow-path decision
+     - +49.2, +159.1
+     - +102.5, -2.5
+     - free entries of the write-back buffer to admission, and the grant's
+       fan-out to the 160 selects of ``rd_desc`` through slew buffers
+     - Vt and sizing
+   * - Ingress buffers
+     - no figure (run r18)
+     - +24.3
+     - Ethernet valid pin to 160 payload multiplexers
+     - RTL (payload gates), port buffer
+   * - Output queues
+     - no figure (run r18)
+     - +56.1
+     - free slot count of the Ethernet queue
+     - placement
+   * - Register port
+     - +870.6
+     - +760.2
+     - crossing bounds of one core period
+     - none
+
+Run r18 read the routed release 1.2 layout, which had given its slack to
+power, so its figures are a lower bound for the same logic in faster cells.
+The trial's figures come from placement with ideal clocks and no timing
+repair yet. Run r18's script found no path into the ingress buffers and
+output queues. The script now disconnects, in its own session, the enables
+of the clock gates that a tie cell holds open (``scripts/unit_slack.tcl``),
+and the trial's figures include both units. The worst path of the slow-path
+decision ends at ``rd_desc``, whose select the arbiter drives, so the table
+gives it with the arbiter's logic.
+
+**Context loop.** A request B that follows A on the same index one cycle
+later (d = 1) takes A's new pair from the WB register while B is in MOD.
+In release 1.4, MOD decodes the MTU codes of that pair, selects B's READ
+steps by them, adds the step to the expected PSN and writes WB again, all
+in one cycle. The trial's worst path leaves ``wb_ib`` at 115 ps and reaches
+the full adders of the sum at 708 ps, after about 590 ps in the MTU decode
+(with a fan-out of 27), the 24-bit five-way step multiplexer and the first
+carry levels.
+
+The fix looks the steps up one cycle early. A sequence update changes only
+the PSN fields, never the MTU fields, so the MTU codes of the pair that A
+leaves in WB are known early in A's MOD cycle, from A's origin select and
+the install and teardown data. While B is in SEL, the slice selects B's
+steps by those codes and registers them with B: the step for the IB half
+and the step for the RoCE half. In MOD, the two forwarded origins (straight
+and crossed) take these registered steps and compare them for the READ
+check beside the PSN compare, and only the origin of B's own read (the SEL
+copy) decodes its codes as before, from registers. Selecting the registered
+step equalities in SEL instead would put a multiplexer behind SEL's step
+compares, which had +34.3 ps in the trial.
+
+The look-up itself is a new path in A's MOD cycle: from ``wb_ib`` or the
+MOD registers through the origin, install and direction multiplexers (only
+the three MTU bits), the code decode and a five-way multiplexer of B's
+24-bit steps into ``mod_recent_ib_step`` and ``mod_recent_roce_step``. We
+estimate it at about 450 ps from the multiplexer selects, and B's steps
+arrive in SEL at about 650 ps, so the end lies near 750 ps against 935.
+The remaining loop keeps the add from the registered step, about 600 ps
+from ``wb_ib`` to ``wb_ib`` at SS in LVT. Both are read at the first
+placement, before the tree. The loop keeps the resident and sequence compares, the 24-bit
+add and the origin, install and direction multiplexers. The forwarding
+cases and the latency do not change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - d
+     - Source of B's pair
+     - Source of B's steps
+   * - 1
+     - A's new pair from the WB register
+     - looked up in SEL from the MTU codes of A's new pair
+   * - 2
+     - A's new pair from the WB register, in SEL
+     - decoded in MOD from the registered pair
+   * - 3
+     - the dirty buffer entry, in SEL
+     - decoded in MOD from the registered pair
+   * - 4 and more
+     - the memory or the dirty entry
+     - decoded in MOD from the registered pair
+
+The latency stays at 7 cycles, and the rate at one descriptor per cycle per
+slice with alternating banks. No pipeline stage is added, so the same-bank
+burst rate should be release 1.4's; the bench measures it.
+
+No test of the locked testbench is named for a READ at d = 1 whose halves
+have different MTUs, the case that the look-up serves. The sign-off
+mutants on the patched RTL are the check of the new logic; a survivor
+there gets a test.
+
+**Port paths.** The first and last flops of each link sit in the link
+regions of release 1.2's floorplan, along the edge that holds its pins. In
+the trial (``scripts/port_slack.tcl`` at SS with ideal clocks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Link
+     - Budget in the block
+     - Worst input path
+     - Worst output path
+   * - IB (west)
+     - 495 ps
+     - +94.0 ps into ``head_data``, flop 3.0 um from the edge
+     - +115.8 ps from ``in_ready``, 2.5 um
+   * - Ethernet (east)
+     - 375 ps
+     - +24.3 ps into ``head_data``, 5.2 um
+     - +64.5 ps from the output queue's ``out_data``, 6.7 um
+   * - Register port (south)
+     - 4 ns
+     - +4,782.8 ps
+     - +5,599.0 ps
+
+The register port's budget inside the block is 10 ns less its 4 ns
+outside and the uncertainty, 5.965 ns. The first and last flops of each
+link stay in its link region, within 10 um of its edge (2.5 to 6.7 um in
+the trial).
+
+The Ethernet input is the tightest port path. The valid pin reaches the
+load enable of all 160 payload flops of the head entry through a tree of
+three buffers (about 125 ps). With the payload gates in the RTL, the gates
+take the valid pin, and the load enables behind them use ``in_ready`` in
+place of the valid pin, which is the same condition while the functional
+enable holds. The valid pin then ends at the 20 gate enables of its buffer
+and at the three occupancy flops. A gate sees its clock about 40 ps before
+the flops behind it, so the pin-to-enable path has about 335 ps at SS, for
+the port buffer, the wire to the link region, one OR gate and a fan-out of
+20, which we estimate at 150 ps. ``in_ready`` now also drives the 320 load
+enables besides the ready pin, whose output budget inside the block is
+375 ps. Timing repair isolates the pin's branch with a buffer; if the first
+placement shows the pin's path within 20 ps of its budget, a copy of the
+flop for the enables follows.
+
+The shift mode's constraints change too, against the job's wish to leave
+them unchanged: the grade's limits bound every ``set_max_delay`` to
+1.000 ns, and shift mode bounds its two clock crossings by one core period.
+Its clocks, budgets and case analysis stay.
+
+**Payload clock gates (finding U4).** The 70 payload gates that release
+1.2's layout hook made go into ``qpx_ingress_buffer``. Each 16-bit group of
+the head and spare payloads gets a ``qpx_clock_gate``, 80 in all, enabled
+by a descriptor at the input, and for the head also by one in the spare
+entry, as the hook did. The hook grouped by place the 800 payload flops
+that synthesis had left free-running, twelve to a gate. The RTL gates all
+1,280 payload flops, sixteen to a gate, by bit, since the RTL does not know
+the places. After the tree set-up swaps every synthesized ICGx1 for an
+ICGx3, a gate drives 16 flops with about 60 ps of slew at SS (50 ps at 12
+in release 1.2), and the tree builder buffers behind a gate that needs it.
+Synthesis may still put gates of its own behind these for the load
+enables, which makes two gate levels; the first run counts them. The layout
+hook is left out of the grade's flow. The testbench, coverage and mutants
+now see the gates.
+
+**Vt.** Synthesis maps for the 1 GHz clock with every Vt, and the flops
+become RVT after the scan swap as in release 1.2. Timing repair may take any
+cell, flops too, to LVT or SLVT where a path needs it, and power recovery
+gives the setup slack beyond its margins back to RVT and smaller cells, as
+in release 1.2. We expect SLVT on under 10% of cells, against the limit of
+32%, and LVT on 20 to 30%.
+
+**Hold.** Faster cells shorten hold paths, at FF most of all. The hold
+repair keeps release 1.2's recipe: repair only the ends that miss, behind
+the tree and at the routed repair with a 12 ps margin. The flops start RVT,
+which gives each path about 4 ps more hold at FF. We expect about 1,500
+hold buffers and budget up to 2,196, twice release 1.2's 1,098, and the
+record gives their count and power.
+
+**Floorplan.** Release 1.4's outline (185.652 x 217.080 um), core and pins.
+The floorplan of release 1.0 places the memories, keep-outs and channel
+mouths from the core, so they take release 1.2's places too. Nothing moves
+against release 1.2's floorplan. The grade's floorplan script gives the
+outline instead of sizing it, and fails if the die differs. Release 1.0's
+size checks still run on the outline that the netlist's area would give;
+they pass whenever the imposed core is the larger, as it is at 53% of the
+trial's area.
+
+**Spares.** The spare stage of release 1.3 runs on the grade's routed
+database with the same kinds per group and R = 18 um, and the spare report
+gives every kind within R or lists the cells beyond. The cells that release
+1.4 left beyond R (finding W1) were there only because the fix used spares
+around the register port; release 1.5 uses none, so the report measures R
+to every spare.
+
+**Clock spacing (finding W3).** A measure over every shape of every net
+of the tree (``make clock-spacing``) lists each place below the tree's
+spacing rule by layer and kind of place, and each kind is fixed at its
+cause or listed with it.
+
+**Power.** Release 1.4 burnt 30.499 mW in the standard cells at full load
+at 850 MHz. The same cells at 1 GHz burn 35.9 mW, and upsizing and lower
+Vt on the paths that need it add a few percent, so we expect 37 to 40 mW
+against the goal of 43.0 mW. Idle power was 8.8% of full load in release
+1.2, most of it in the free-running part of the tree, which scales with
+the clock like the full load, so we expect about 9% against the limit of
+15%, with at least 99% of flops behind a live gate. The memories take
+5.9 mW each, 47.2 mW in all. Idle power should be about 3.3 mW. Leakage
+was 0.04 mW at TT in release 1.2; the low-Vt cells that repair adds may
+raise it to about 0.2 mW, and the hold buffers add about 0.15 mW. Static IR
+drop was 0.753% in release 1.2; 18% more memory power and about 25% more
+standard-cell power put it near 0.9%, against 3%.
+
+**Checks.** ``make signoff`` runs for release 1.5 the Vt mix, idle power
+and gated flops, the clock-layer report, the clock-spacing measure over the
+whole tree, the scan chain trace and shift simulation, the spare report,
+the end-of-life report and ``make handoff``, whose LEF must equal release
+1.4's. The bench runs every test of the patched testbench, so the
+same-bank burst rate is measured, not assumed, and recorded beside release
+1.4's. CI adds the patched RTL's sign-off checks (about 5 minutes) and its
+bench in the simulator (about 2 minutes) to the 34 minutes of the last CI
+run, about 41 minutes against the limit of 50.
