@@ -1590,9 +1590,10 @@ the places. After the tree set-up swaps every synthesized ICGx1 for an
 ICGx3, a gate drives 16 flops with about 60 ps of slew at SS (50 ps at 12
 in release 1.2), and the tree builder buffers behind a gate that needs it.
 Synthesis may still put gates of its own behind these for the load
-enables, which makes two gate levels; the first run counts them. The layout
-hook is left out of the grade's flow. The testbench, coverage and mutants
-now see the gates.
+enables, which makes two gate levels; the first run counts them. Release
+1.2's layout hook still runs in the tree set-up, and it must find no
+free-running payload flop and add no gate. The testbench, coverage and
+mutants now see the gates.
 
 **Vt.** Synthesis maps for the 1 GHz clock with every Vt, and the flops
 become RVT after the scan swap as in release 1.2. Timing repair may take any

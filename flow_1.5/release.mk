@@ -77,8 +77,8 @@ release-1.5-rtl: $(R15_SOURCE)/design.json
 	signoff run $(R15_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/r15_rtl
 
 # Layout
-# Release 1.2's make, hooks and settings, with the grade's configuration,
-# floorplan and tree set-up, on the patched RTL and the 1 GHz constraints.
+# Release 1.2's make, hooks and settings, with the grade's configuration and
+# floorplan, on the patched RTL and the 1 GHz constraints.
 # The routed and filled layout goes to routed/, and release 1.3's spare stage
 # runs on it as a flow variant of the grade's flow folder, whose results are
 # the release's final/.
@@ -86,8 +86,6 @@ R15_MAKE = $(R12_MAKE) BUILD=$(R15_DIR) THREADS=$(R15_THREADS) FLOW_CONFIG=flow_
   RTL_FILES="$(R15_RTL_FILES)" FUNC_SDC=$(R15_FUNC_SDC) SHIFT_SDC=$(R15_SHIFT_SDC) SIGNOFF_CONFIG=$(R15_SIGNOFF_CONFIG) \
   CORE_PERIOD_NS=1.0 CORE_PERIOD_PS=$(R15_PERIOD_PS) \
   FLOORPLAN_SCRIPT=flow_1.5/floorplan.tcl FLOW_HOOKS="$(FLOW_HOOKS) flow_1.2/scan_swap.tcl flow_1.5/floorplan.tcl" \
-  CTS_HOOKS="$(CTS_HOOKS) flow_1.5/cts.tcl flow_1.2/cts_repair.tcl flow_1.2/scan_order.tcl flow_1.2/netlist.tcl \
-    tools/repair_options.tcl" \
   FINAL_DIR=$(R15_DIR)/routed R13_DIR=$(abspath $(R15_DIR)) R13_INNER=1
 R15_FLOW_RESULTS = $(abspath $(R15_DIR))/flow/results/asap7/$(DESIGN)
 
@@ -131,9 +129,7 @@ release-1.5-reports: release-1.5 $(R15_DIR)/chains/scan_chains.tsv
 	  clock-spacing unit-slack spare-report-run $(R15_REPORT_INPUTS)
 
 # Hand-off views, beside release 1.4's, whose abstract they must equal
-handoff: handoff-1.5
-
-handoff-1.5: release-1.5 $(R15_DIR)/chains/scan_chains.tsv
+handoff-1.5: release-1.5 $(R15_DIR)/chains/scan_chains.tsv handoff
 	$(R15_MAKE) handoff-views $(R15_REPORT_INPUTS) HANDOFF_DIR=$(abspath $(BUILD))/handoff_1.5
 	@mkdir -p $(BUILD)/handoff_1.5/checks
 	@rm -f $(BUILD)/handoff_1.5/checks/abstract_1.4.pass
