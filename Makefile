@@ -263,10 +263,13 @@ equivalence: $(EQUIVALENCE_PASSES)
 # them. Sign-off checks the lock, the testbench, coverage and mutants on the
 # RTL, and the placed block's constraints and taps (--early). The ECO's
 # patched copy of the RTL and testbench gets the same checks of its own, and
-# release 1.2 the same flow checks and proofs as release 1.0.
+# release 1.2 the same flow checks and proofs as release 1.0. Release 1.5's
+# generated constraints must equal their generation, and its patched RTL
+# gets sign-off's RTL checks and its testbench runs in the simulator.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 CI_STEPS := signoff-rtl flow-ci equivalence signoff-early xcheck eco-signoff-rtl release-1.2-ci release-1.2-equivalence \
-  release-1.3-ci release-1.3-equivalence release-1.4-ci release-1.4-equivalence release-1.4-rtl
+  release-1.3-ci release-1.3-equivalence release-1.4-ci release-1.4-equivalence release-1.4-rtl \
+  constraints-1ghz-check release-1.5-rtl release-1.5-bench
 
 ci:
 	@passed=0; failed=0; \

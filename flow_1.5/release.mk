@@ -147,3 +147,10 @@ picture-1.5: release-1.5 scripts/layout_picture.tcl
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(R15_DIR)/final/$(DESIGN).def PICTURE_PNG=runs/layout_1.5.png \
 	  PICTURE_SPARES='spare_*' openroad -gui -no_init scripts/layout_picture.tcl > $(R15_DIR)/picture.log 2>&1
 	@test -s runs/layout_1.5.png
+
+# The patched testbench in the simulator, every run that the copy's design
+# description lists, at 1 GHz, for CI beside sign-off's runs in Verilator
+.PHONY: release-1.5-bench
+release-1.5-bench: $(R15_SOURCE)/design.json
+	$(MAKE) --no-print-directory -f tools/bench.mk bench BENCH_DESIGN=$(R15_SOURCE)/design.json \
+	  BENCH_PERIOD=+period_ns=1.0 BENCH_BUILD=$(BUILD)/bench_1.5

@@ -1,6 +1,8 @@
 # Reports of the routed block, its hand-off views and the sign-off run
 #
 #   make vt-mix utilization clock-layer-report clock-tree-report eol-report idle-power scan-shift
+#   make clock-spacing
+#   make unit-slack unit-slack-place
 #   make handoff-views
 #   make signoff
 #
@@ -19,6 +21,7 @@ REPORT_DEF ?= $(FINAL_DIR)/$(DESIGN).def
 REPORT_NETLIST ?= $(FINAL_DIR)/$(DESIGN).v
 REPORT_GDS ?= $(FINAL_DIR)/$(DESIGN).gds
 REPORT_FLOORPLAN_DEF ?= $(FLOW_RESULTS)/2_floorplan.def
+REPORT_PLACE_DB ?= $(FLOW_RESULTS)/3_place.odb
 REPORT_CHAINS ?= $(FLOW_RESULTS)/scan_chains.tsv
 # ASAP7 has one set of extraction rules, so the flow's single SPEF serves
 # both corners.
@@ -29,6 +32,12 @@ $(FLOW_RESULTS)/6_final.spef: $(FLOW_RESULTS)/6_final.odb ;
 $(FLOW_RESULTS)/scan_chains.tsv: $(FLOW_RESULTS)/3_place.odb ;
 
 REPORT_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+# Constraints and core period of the grade. A grade's make gives its own
+# FUNC_SDC, SHIFT_SDC and period, and its views and reports read them.
+SDC_STEM = $(patsubst %.func.sdc,%,$(FUNC_SDC))
+CORE_PERIOD_NS ?= 1.176
+CORE_PERIOD_PS ?= 1176
 TYPICAL_LIB_FILES = $(subst _SS_,_TT_,$(SLOW_LIB_FILES))
 
 # $(call report_verdict,LOG): the log's verdict lines, failing on a FAIL or without a PASS
@@ -40,7 +49,7 @@ open_script = openroad -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
   || { grep -E '^FAIL |rror' $(2) || tail -n 20 $(2); echo "failed: $(1), see $(2)"; exit 1; }
 
 .PHONY: reports vt-mix utilization clock-layer-report clock-tree-report eol-report idle-power power-groups scan-shift \
-  handoff-views \
+  unit-slack unit-slack-place handoff-views \
   signoff clean-reports
 reports: vt-mix utilization clock-layer-report clock-tree-report eol-report idle-power scan-shift
 
@@ -94,6 +103,33 @@ $(REPORT_DIR)/clock_layers.pass: $(REPORT_DEF) $(REPORT_GUIDES) $(GRADE_MK) scri
 	@$(call report_verdict,$(REPORT_DIR)/clock_layers.rpt)
 	touch $@
 
+# Clock spacing
+# Every shape of the nets with the clock tree's non-default rule is measured
+# against the other metal on its layer: wiring, supply, cell pins and
+# obstructions. The router tapers the rule to the default spacing on the
+# pieces that reach a pin, so access metal there keeps the default spacing
+# only, and the library draws its pins at that spacing too. Those kinds are
+# listed with their reason, as is the one tapered trunk via that the
+# router left 62 nm from a supply stripe on M7 in releases 1.4 and 1.5.
+# Every other place fails.
+CLOCK_SPACING_ALLOW = \
+  --allow pin-metal "no closer to its neighbour than the cell pin below it, which the library draws at the default spacing" \
+  --allow pin-access "the router tapers the rule to the default spacing on the pieces that reach a pin" \
+  --allow via/power-grid "a via that the router tapered in the trunk, 62 nm from a supply stripe against 64 nm"
+
+.PHONY: clock-spacing
+clock-spacing: $(REPORT_DIR)/clock_spacing.pass
+
+$(REPORT_DIR)/clock_spacing.pass: $(REPORT_DEF) scripts/clock_spacing.py scripts/def_splice.py
+	@mkdir -p $(@D)
+	@rm -f $@ $(REPORT_DIR)/clock_spacing.rpt
+	python3 scripts/clock_spacing.py --def $(REPORT_DEF) $(addprefix --lef ,$(REPORT_LEFS)) \
+	  $(CLOCK_SPACING_ALLOW) \
+	  --report $(REPORT_DIR)/clock_spacing.rpt > $(REPORT_DIR)/clock_spacing.log 2>&1 \
+	  || { tail -n 20 $(REPORT_DIR)/clock_spacing.log; echo "see $(REPORT_DIR)/clock_spacing.rpt"; exit 1; }
+	@$(call report_verdict,$(REPORT_DIR)/clock_spacing.rpt)
+	touch $@
+
 # Clock tree of the final layout at each corner: latency, skew, port skew,
 # the memories against the flops, slew and the cells of the tree. Each mode
 # at each corner runs in a session of its own, and scan shift adds the skew
@@ -144,10 +180,39 @@ $(REPORT_DIR)/eol_%.pass: $(REPORT_NETLIST) $(REPORT_SPEF_SLOW) $(REPORT_SPEF_FA
 	@mkdir -p $(@D)
 	@rm -f $@
 	env EOL_MODE=$(word 1,$(subst _, ,$*)) EOL_CORNER=$(word 2,$(subst _, ,$*)) EOL_LIBS="$(EOL_LIBS)" \
-	  EOL_NETLIST=$(REPORT_NETLIST) EOL_SPEF=$(EOL_SPEF) EOL_SDC=constraints/$(DESIGN).$(word 1,$(subst _, ,$*)).sdc \
+	  EOL_NETLIST=$(REPORT_NETLIST) EOL_SPEF=$(EOL_SPEF) EOL_SDC=$(SDC_STEM).$(word 1,$(subst _, ,$*)).sdc \
 	  EOL_GRADE=$(GRADE_TCL) EOL_GRADE_SCRIPT=scripts/grade.py EOL_WORK=$(REPORT_DIR) \
 	  $(call layout_script,scripts/report_eol_timing.tcl,$(REPORT_DIR)/eol_$*.rpt)
 	@$(call report_verdict,$(REPORT_DIR)/eol_$*.rpt)
+	touch $@
+
+# Worst setup slack by unit at SS
+# The routed netlist is timed in OpenROAD, whose timer sign-off also uses.
+# The layout tool adds a delay where inputs of a gate switch together, and
+# reads release 1.2's units up to 17 ps lower. Only the layout tool reads a
+# placed database, so unit-slack-place runs there, on estimated parasitics
+# and ideal clocks.
+unit-slack: $(REPORT_DIR)/unit_slack.pass
+unit-slack-place: $(REPORT_DIR)/unit_slack_place.pass
+
+$(REPORT_DIR)/unit_slack.pass: $(REPORT_NETLIST) $(REPORT_SPEF_SLOW) $(FUNC_SDC) $(GRADE_TCL) scripts/unit_slack.tcl \
+  scripts/grade_derates.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	env SLACK_LEFS="$(REPORT_LEFS)" SLACK_LIBS="$(SLOW_LIB_FILES)" SLACK_NETLIST=$(REPORT_NETLIST) \
+	  SLACK_SPEF=$(REPORT_SPEF_SLOW) SLACK_SDC=$(FUNC_SDC) SLACK_GRADE=$(GRADE_TCL) \
+	  $(call open_script,scripts/unit_slack.tcl,$(REPORT_DIR)/unit_slack.rpt)
+	@$(call report_verdict,$(REPORT_DIR)/unit_slack.rpt)
+	touch $@
+
+$(REPORT_DIR)/unit_slack_place.pass: $(REPORT_PLACE_DB) $(FUNC_SDC) $(GRADE_TCL) scripts/unit_slack.tcl \
+  scripts/grade_derates.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	env SLACK_LIBS="$(SLOW_LIB_FILES)" SLACK_DB=$(REPORT_PLACE_DB) SLACK_SDC=$(FUNC_SDC) \
+	  SLACK_RC=$(PLATFORM_DIR)/setRC.tcl SLACK_GRADE=$(GRADE_TCL) \
+	  $(call layout_script,scripts/unit_slack.tcl,$(REPORT_DIR)/unit_slack_place.rpt)
+	@$(call report_verdict,$(REPORT_DIR)/unit_slack_place.rpt)
 	touch $@
 
 # Kit cell models for netlist simulation
@@ -173,7 +238,7 @@ include tools/reports.mk
 # Idle power
 # The workload runs on the final netlist. The simulator's net activity of each
 # window is put onto the cell pins, and the timer prices it at the typical corner.
-POWER_PERIOD := +period_ns=1.176
+POWER_PERIOD = +period_ns=$(CORE_PERIOD_NS)
 IDLE_MAX_PCT := 15
 GATED_MIN_PCT := 90
 
@@ -279,7 +344,7 @@ $(HANDOFF_DIR)/$(DESIGN).lef: $(REPORT_DEF) scripts/write_abstract.tcl
 
 # Every set_driving_cell line goes, wherever it stands in the file, and the
 # writing session checks that the timer holds no driver.
-$(HANDOFF_DIR)/work/%.no_driver.sdc: constraints/%.sdc
+$(HANDOFF_DIR)/work/$(DESIGN).%.no_driver.sdc: $(SDC_STEM).%.sdc
 	@mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@.tmp
 	@test $$(grep -c '^[[:space:]]*set_driving_cell' $<) -gt 0 || { echo "$< sets no driving cell"; exit 1; }
@@ -299,12 +364,12 @@ $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(REPORT_NETLIST) $(REPORT_SPEF_SLOW) $(REPORT_S
 	  $(call layout_script,scripts/write_timing_view.tcl,$(HANDOFF_DIR)/work/liberty_$*.log)
 	@$(call report_verdict,$(HANDOFF_DIR)/work/liberty_$*.log)
 
-$(HANDOFF_DIR)/$(DESIGN).%.sdc: $(REPORT_NETLIST) $(REPORT_SPEF_SLOW) constraints/$(DESIGN).%.sdc $(GRADE_TCL) \
+$(HANDOFF_DIR)/$(DESIGN).%.sdc: $(REPORT_NETLIST) $(REPORT_SPEF_SLOW) $(SDC_STEM).%.sdc $(GRADE_TCL) \
   scripts/write_timing_view.tcl
 	@mkdir -p $(@D)/work
 	rm -f $@
 	VIEW_LIBS="$(SLOW_LIB_FILES)" VIEW_NETLIST=$(REPORT_NETLIST) VIEW_SPEF=$(REPORT_SPEF_SLOW) \
-	  VIEW_SDC=constraints/$(DESIGN).$*.sdc VIEW_WRITTEN_SDC=$@ \
+	  VIEW_SDC=$(SDC_STEM).$*.sdc VIEW_WRITTEN_SDC=$@ \
 	  $(call layout_script,scripts/write_timing_view.tcl,$(HANDOFF_DIR)/work/sdc_$*.log)
 	@$(call report_verdict,$(HANDOFF_DIR)/work/sdc_$*.log)
 
@@ -382,40 +447,49 @@ $(HANDOFF_CHECK_DIR)/spef_%.pass: $(HANDOFF_DIR)/$(DESIGN)_%.spef $(HANDOFF_DIR)
 	@$(call report_verdict,$(@D)/spef_$*.log)
 	touch $@
 
-$(HANDOFF_CHECK_DIR)/sdc_%.pass: $(HANDOFF_DIR)/$(DESIGN).%.sdc $(HANDOFF_DIR)/$(DESIGN).v constraints/$(DESIGN).%.sdc \
+$(HANDOFF_CHECK_DIR)/sdc_%.pass: $(HANDOFF_DIR)/$(DESIGN).%.sdc $(HANDOFF_DIR)/$(DESIGN).v $(SDC_STEM).%.sdc \
   scripts/check_sdc_view.tcl
 	@mkdir -p $(@D)
 	@rm -f $@
 	env CHECK_LIBS="$(SLOW_LIB_FILES)" CHECK_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v CHECK_SDC=$< \
-	  CHECK_SOURCE_SDC=constraints/$(DESIGN).$*.sdc CHECK_WORK=$(@D) \
+	  CHECK_SOURCE_SDC=$(SDC_STEM).$*.sdc CHECK_WORK=$(@D) \
 	  $(call layout_script,scripts/check_sdc_view.tcl,$(@D)/sdc_$*.log)
 	@$(call report_verdict,$(@D)/sdc_$*.log)
 	touch $@
 
 # Sign-off
 # Release 1.0 and release 1.2 are rebuilt side by side as their inputs
-# require, from synthesis to the GDS, and then the ECO of release 1.1 on
-# release 1.0 and the spares of release 1.3 on release 1.2. The sign-off
-# command runs on the four configurations with the release bars, one after
-# the other, and the reports and hand-off views on the four layouts. The
-# target fails if any of them fails. A sign-off line must not share a line
-# with $(MAKE), which make runs even under -n.
-SIGNOFF_JOBS ?= 12
+# require, from synthesis to the GDS, then the ECO of release 1.1 on release
+# 1.0 and the spares of release 1.3 on release 1.2, then release 1.4's fix on
+# release 1.3 beside release 1.5's own layout. The sign-off command runs on
+# the six configurations with the release bars, three at a time, each with
+# its log under the reports folder, and then the reports and hand-off views
+# of every layout. A run of release 1.5 took 22 minutes and 11.7 GB on eight
+# threads, so three side by side fit the machine. The target fails if any
+# part fails. A sign-off line must not share a line with $(MAKE), which make
+# runs even under -n.
+SIGNOFF_JOBS ?= 5
+SIGNOFF_PARALLEL ?= 3
+SIGNOFF_CONFIGS = $(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG) $(R12_SIGNOFF_CONFIG) $(R13_SIGNOFF_CONFIG) \
+  $(R14_SIGNOFF_CONFIG) $(R15_SIGNOFF_CONFIG)
 
 signoff:
 	$(MAKE) --no-print-directory -j2 final release-1.2
 	$(MAKE) --no-print-directory -j2 eco release-1.3
-	$(MAKE) --no-print-directory release-1.4 release-1.4-synth
+	$(MAKE) --no-print-directory -j2 release-1.4 release-1.4-synth release-1.5
 	@mkdir -p $(REPORT_DIR)
 	@rm -f $(REPORT_DIR)/signoff.failed
-	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) || touch $(REPORT_DIR)/signoff.failed
-	signoff run $(ECO_SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) || touch $(REPORT_DIR)/signoff.failed
-	signoff run $(R12_SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) || touch $(REPORT_DIR)/signoff.failed
-	signoff run $(R13_SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) || touch $(REPORT_DIR)/signoff.failed
-	signoff run $(R14_SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) || touch $(REPORT_DIR)/signoff.failed
+	$(MAKE) --no-print-directory -j$(SIGNOFF_PARALLEL) $(addprefix signoff-release/,$(SIGNOFF_CONFIGS))
 	$(MAKE) --no-print-directory -k reports eco-reports release-1.2-reports release-1.3-reports release-1.4-reports \
-	  handoff handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0
+	  release-1.5-reports handoff handoff-1.5 handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0
 	@test ! -e $(REPORT_DIR)/signoff.failed || { echo "signoff run failed"; exit 1; }
+
+signoff-release/%: FORCE
+	@mkdir -p $(REPORT_DIR)
+	signoff run $* --release -j $(SIGNOFF_JOBS) > $(REPORT_DIR)/$(basename $(notdir $*)).log 2>&1 \
+	  || touch $(REPORT_DIR)/signoff.failed
+	@grep -E '^(PASS|FAIL)  |^SIGNOFF' $(REPORT_DIR)/$(basename $(notdir $*)).log \
+	  || { echo "no verdict in $(REPORT_DIR)/$(basename $(notdir $*)).log"; touch $(REPORT_DIR)/signoff.failed; }
 
 clean-reports:
 	rm -rf $(REPORT_DIR) $(HANDOFF_DIR)
