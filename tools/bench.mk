@@ -1,6 +1,7 @@
 # Testbench runs of qpx_tb in Poppy, and in Verilator as the sign-off does
 #
 #   make -f tools/bench.mk bench            every run in Poppy
+#   make -f tools/bench.mk bench BENCH_DESIGN=FILE   the runs of a patched copy's design.json
 #   make -f tools/bench.mk bench-verilator  every run in Verilator
 #   make -f tools/bench.mk bench-model      the reference model's own checks
 #   make -f tools/bench.mk bench-poppy-hazard   one run (likewise bench-verilator-NAME)
@@ -9,18 +10,47 @@
 BENCH_BUILD ?= build/bench
 BENCH_JOBS ?= 4
 BENCH_PERIOD ?= +period_ns=1.176
+BENCH_DESIGN ?= design.json
 
-BENCH_RTL = rtl/qpx_pkg.sv $(filter-out rtl/qpx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# Files and runs of the design's testbench
+# Each line of the bench's plusargs in design.json is a run, named by its
+# values joined with underscores (+test=random +seed=1 is random_1). A patched
+# copy's design.json brings its own sources and every test of its testbench.
+define bench_fields
+import json, sys
+design = json.load(open(sys.argv[1]))
+bench = design["bench"]
+words = ["rtl:" + name for name in design["files"]] + ["tb:" + name for name in bench["files"]]
+words.append("model:" + design["model"])
+names = []
+for line in bench["plusargs"]:
+    args = line.split()
+    names.append("_".join(arg.lstrip("+").split("=", 1)[-1] for arg in args))
+    words.append("run:" + "|".join([names[-1]] + args))
+if not names or len(set(names)) < len(names):
+    sys.exit("no runs, or two runs of one name")
+print(" ".join(words))
+endef
+
+BENCH_FIELDS := $(shell python3 -c '$(bench_fields)' $(BENCH_DESIGN))
+ifeq ($(filter run:%,$(BENCH_FIELDS)),)
+  $(error no testbench runs read from $(BENCH_DESIGN))
+endif
+bench_field = $(patsubst $1:%,%,$(filter $1:%,$(BENCH_FIELDS)))
+
+BENCH_RTL = $(call bench_field,rtl)
 BENCH_MODELS = sim/fakeram_256x128.sv sim/ICGx1_ASAP7_75t_R.sv
-BENCH_MODEL ?= tb/qpx_ref_model.sv
-BENCH_SOURCES = $(BENCH_MODEL) tb/qpx_tb.sv
-XCHECK_SOURCES = tb/qpx_reset_x_tb.sv
-BENCH_RUNS = workload hazard flow translate regs resets reg_reset_sweep core_reset_sweep \
-             random_1 random_2
+DESIGN_MODEL := $(call bench_field,model)
+BENCH_MODEL ?= $(DESIGN_MODEL)
+BENCH_SOURCES = $(patsubst $(DESIGN_MODEL),$(BENCH_MODEL),$(call bench_field,tb))
+XCHECK_SOURCES = $(dir $(DESIGN_MODEL))qpx_reset_x_tb.sv
+BENCH_LINES := $(call bench_field,run)
+BENCH_RUNS := $(foreach line,$(BENCH_LINES),$(firstword $(subst |, ,$(line))))
 
-# random_N runs the random test with seed N
-bench_args = $(if $(filter random_%,$1),+test=random +seed=$(patsubst random_%,%,$1),+test=$1) \
-             $(BENCH_PERIOD)
+bench_args = $(wordlist 2,$(words $(BENCH_FIELDS)),$(subst |, ,$(filter $1|%,$(BENCH_LINES)))) $(BENCH_PERIOD)
+
+# A run that the design does not list fails before it starts
+bench_listed = $(if $(filter $1,$(BENCH_RUNS)),,@echo "FAIL $1 is no run of $(BENCH_DESIGN)"; exit 1)
 
 # A run passes on exit code 0 with its pass line ($3) last in the bench output
 # and no matching FAIL line. Verilator's closing report lines start with "- "
@@ -40,35 +70,42 @@ define bench_timed
 	end=$$(date +%s.%N); awk -v s=$$start -v e=$$end 'BEGIN { printf "%.1f\n", e - s }' > $2.time
 endef
 
-.PHONY: bench bench-verilator bench-model bench-clean xcheck
+.PHONY: bench bench-verilator bench-model bench-clean xcheck FORCE
 
 bench: $(addprefix bench-poppy-,$(BENCH_RUNS))
+	@echo "$(words $(BENCH_RUNS)) runs of $(BENCH_DESIGN) passed in Poppy"
 
 bench-verilator: $(addprefix bench-verilator-,$(BENCH_RUNS))
+	@echo "$(words $(BENCH_RUNS)) runs of $(BENCH_DESIGN) passed in Verilator"
 
-$(BENCH_BUILD)/files.f: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) tools/bench.mk
+# The file list is written on every call and replaced only when it changes,
+# so that another design.json in the same folder rebuilds the Verilator model.
+$(BENCH_BUILD)/files.f: FORCE
 	@mkdir -p $(BENCH_BUILD)
-	printf '%s\n' $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) > $@
+	@printf '%s\n' $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) > $@.tmp
+	@if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; fi
 
 # Poppy compiles and runs in one step, in four states
 bench-poppy-%: $(BENCH_BUILD)/files.f
+	$(call bench_listed,$*)
 	@mkdir -p $(BENCH_BUILD)/poppy
 	$(call bench_timed,poppy sim -f $< --top qpx_tb --threads 1 --build-threads 1 $(call bench_args,$*),$(BENCH_BUILD)/poppy/$*.log)
 	$(call bench_verdict,$(BENCH_BUILD)/poppy/$*.log,poppy $*,BENCH PASS)
 
-$(BENCH_BUILD)/verilator/Vqpx_tb: $(BENCH_BUILD)/files.f
+$(BENCH_BUILD)/verilator/Vqpx_tb: $(BENCH_BUILD)/files.f $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) tools/bench.mk
 	verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module qpx_tb -Mdir $(BENCH_BUILD)/verilator -f $< > $(BENCH_BUILD)/verilator.log 2>&1 \
 	  || { tail -n 40 $(BENCH_BUILD)/verilator.log; exit 1; }
 
 bench-verilator-%: $(BENCH_BUILD)/verilator/Vqpx_tb
+	$(call bench_listed,$*)
 	$(call bench_timed,$< $(call bench_args,$*),$(BENCH_BUILD)/verilator/$*.log)
 	$(call bench_verdict,$(BENCH_BUILD)/verilator/$*.log,verilator $*,BENCH PASS)
 
 # BENCH_MODEL can name a modified copy of the model, to see its checks fail
 bench-model:
 	@mkdir -p $(BENCH_BUILD)
-	poppy sim rtl/qpx_pkg.sv $(BENCH_MODEL) tb/qpx_ref_model_check.sv \
+	poppy sim $(firstword $(BENCH_RTL)) $(BENCH_MODEL) $(dir $(DESIGN_MODEL))qpx_ref_model_check.sv \
 	  --top qpx_ref_model_check > $(BENCH_BUILD)/model.log 2>&1
 	@tail -n 1 $(BENCH_BUILD)/model.log | grep -qx 'MODEL PASS' \
 	  && echo "PASS reference model" || { cat $(BENCH_BUILD)/model.log; exit 1; }

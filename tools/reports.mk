@@ -26,7 +26,7 @@ $(POWER_DIR)/%.nets.saif: $(POWER_DIR)/windows.txt $(REPORT_NETLIST) $(SIM_CELL_
 	$(NETLIST_SIM) $(NETLIST_SOURCES) $(WORKLOAD_SOURCES) --top qpx_tb +test=workload $(POWER_PERIOD) \
 	  --activity $@.tmp --activity-scope qpx_tb.dut --activity-from $$1 -timeout $$2 \
 	  --status $(POWER_DIR)/$*.status --status-ended > $(POWER_DIR)/$*.log 2>&1; \
-	awk -v end=$$2 'NR == 2 && $$1 == "timeout" && $$2 <= end && $$2 > end - 1176 { found = 1 } \
+	awk -v end=$$2 'NR == 2 && $$1 == "timeout" && $$2 <= end && $$2 > end - $(CORE_PERIOD_PS) { found = 1 } \
 	  END { exit !found }' $(POWER_DIR)/$*.status \
 	  || { echo "the $* run did not end at its window"; cat $(POWER_DIR)/$*.status; tail -n 20 $(POWER_DIR)/$*.log; exit 1; }
 	mv $@.tmp $@
