@@ -732,3 +732,192 @@ revised one.
        only a used spare kept within R.
      - spare report, run r25
 
+
+Review of release 1.4, and the plan of release 1.5
+---------------------------------------------------
+
+Release 1.4 was read again after its release (W1 to W7). The plan of
+release 1.5, that is the specification's *Release 1.5* section with the
+trial's figures, the two RTL patches of ``grade_1ghz``, the constraint
+generator with the constraints it writes, the grade's flow configuration
+and its sign-off configuration with the locked limits, was read against
+the job's requirements of the 1 GHz grade, the project's requirements and
+the specification's *Slice pipeline*, *Forwarding* and *Write-back*
+sections, from 13:28 to 13:32, before the first run of the grade's flow at
+13:33 (run r31). That reading found Z1 to Z15. The plan in the
+specification is the revised one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - After release 1.4's fix, NAND2, AOI22 and OAI22 spares left 159,
+       213 and 206 cells beyond R = 18 um, up to 23.3 um, around the
+       register port.
+     - moderate
+     - Release 1.5 uses no spare, and its spare report gives every kind
+       within R (16.96 um at worst). Release 1.4 keeps the listed cells.
+     - spare report, run r32
+   * - W2
+     - Seven of release 1.4's nine changed windows were drawn once, and
+       the die stays at 337 of 418 windows.
+     - moderate
+     - Release 1.5's layout is drawn with further seeds, up to the time
+       the session allowed, with its coverage record.
+     - drc draws, run r34
+   * - W3
+     - On a sample of 2,988 nets of release 1.3, 223 places lay below the
+       clock tree's spacing rule at M2 pin access.
+     - moderate
+     - ``scripts/clock_spacing.py`` measures every shape of every tree net
+       against all other metal on its layer. On release 1.5 it finds
+       5,576 places, every one on a piece that the router tapers to the
+       default spacing where it reaches a pin (5,575) or on one tapered
+       trunk via 62 nm from a supply stripe on M7 against 64 nm. The
+       router's taper is the cause. The flow was not changed to route
+       without it, so these kinds are listed with their reason, and any
+       other place fails. Releases 1.2 and 1.4 have 5,468 and 5,473 places of the
+       same kinds.
+     - ``make clock-spacing``, run r32; listed
+   * - W4
+     - Hold at FF in ``func`` had +8.7 ps in release 1.4.
+     - moderate
+     - The plan keeps release 1.2's hold recipe with RVT flops. Release
+       1.5 has +10.4 ps at FF with 1,466 hold buffers (0.213 mW), within
+       the budget of 2,196.
+     - slack and power groups, run r32
+   * - W5
+     - The review section of release 1.4 described its reader rather than
+       what was read.
+     - minor
+     - This section names what was read, against what, and before which
+       run.
+     - this section
+   * - W6
+     - ``tools/bench.mk`` did not run the ``reserved_op_flag`` test.
+     - minor
+     - The bench takes its runs and sources from the design description
+       it is given, so a patched copy runs every test: 12 of 12 for
+       releases 1.4 and 1.5.
+     - ``make release-1.5-bench``, CI
+   * - W7
+     - ``scripts/unit_slack.tcl`` found no timed path into the ingress
+       buffers and output queues.
+     - moderate
+     - The timer passes no rising edge through a clock gate whose enable a
+       tie cell holds at 1. The script disconnects those enables in its
+       own session, and all nine units are timed: on release 1.2 the link
+       units read +60.0 and +99.2 ps and the other seven keep run r18's
+       figures.
+     - ``make unit-slack``, runs r30 and r32
+   * - Z1
+     - The look-up moves the MTU decode and the step multiplexer rather
+       than removing them, and the plan gave no estimate of the new path
+       or of the new loop.
+     - moderate
+     - The plan estimates both. On the final layout the look-up ends at
+       +53.5 ps and the loop at +15.1 ps with the flow's extraction.
+     - runs r31 and r32
+   * - Z2
+     - The trial's text put the -2.5 ps end in the context loop, the table
+       put it under another unit, and 115 + 460 did not make 708 ps.
+     - moderate
+     - Corrected: the three worst ends are in the loop and one end of the
+       slow-path decision misses by 2.5 ps; the path reaches the adders at
+       708 ps after 590 ps of decode, multiplexer and first carry levels.
+     - specification, *Release 1.5*
+   * - Z3
+     - No record of the trial existed.
+     - moderate
+     - Run r30 in the release record.
+     - run r30
+   * - Z4
+     - The plan did not say why 70 hook gates become 80 RTL gates, nor the
+       slew of a gate into 16 flops, nor whether synthesis adds a second
+       gate level.
+     - moderate
+     - The plan gives the grouping and the expected slew. The layout's
+       clock slew is 65.4 ps at most at SS against 80 ps, and 99.0% of
+       flops are behind a live gate, as in release 1.4.
+     - clock-tree and idle-power reports, run r32
+   * - Z5
+     - The valid pin's path to the 20 gate enables had no budget.
+     - moderate
+     - The plan budgets it at about 335 ps. The Ethernet input paths read
+       +87.6 ps at placement and the worst port path at sign-off is
+       +24.8 ps on an IB input.
+     - runs r31 and r32
+   * - Z6
+     - ``in_ready`` now drives the ready pin and 320 load enables, with no
+       output budget given.
+     - moderate
+     - The plan gives 375 ps and a rule to copy the flop if the pin's path
+       comes within 20 ps. It read +39.0 ps at placement, so no copy was
+       made, and the port paths pass sign-off.
+     - runs r31 and r32
+   * - Z7
+     - No test is named for a READ at d = 1 whose halves have different
+       MTUs.
+     - moderate
+     - The locked testbench stays as it is, and sign-off's mutants on the
+       patched RTL passed. No directed test of that case was written, and
+       whether the random runs reach it was not measured. This stays
+       listed.
+     - mutants, runs r32 and r33; open
+   * - Z8
+     - The hold budget was misstated as 2,169 instead of twice 1,098.
+     - minor
+     - Corrected to 2,196, with an expected count of about 1,500; the
+       layout has 1,466.
+     - power groups, run r32
+   * - Z9
+     - The shift mode's constraints change, against the job's wish, and
+       the plan did not say so.
+     - minor
+     - The plan states it and why: the limits bound every
+       ``set_max_delay`` to 1.000 ns, and shift mode's two crossing
+       bounds are one core period.
+     - specification, *Release 1.5*
+   * - Z10
+     - The port plan had no placement rule for the link flops, and it gave
+       the register port's outside delay as its budget in the block.
+     - moderate
+     - The plan keeps the link flops within 10 um of their edge and gives
+       5.965 ns for the register port.
+     - port-path report, run r31
+   * - Z11
+     - The power estimate had no idle figure, leakage, hold or IR-drop
+       estimate.
+     - moderate
+     - Added to the plan. The layout has 3.090 mW idle, 0.213 mW in hold
+       buffers and 38.183 mW at full load.
+     - power groups and sign-off power, runs r32 and r33
+   * - Z12
+     - A comment of the payload patch did not hold when the scan enable
+       opens the gates.
+     - minor
+     - Reworded.
+     - ``grade_1ghz/payload_gates.patch``
+   * - Z13
+     - The floorplan script still runs release 1.0's size checks on the
+       outline that the netlist would give.
+     - minor
+     - The plan says why that is harmless: the imposed core is the larger.
+       The grade's script checks the die against release 1.4's.
+     - ``flow_1.5/floorplan.tcl``
+   * - Z14
+     - The same-bank burst rate was assumed, not measured.
+     - minor
+     - The bench measures it: 14 descriptors, as in release 1.4.
+     - bench, run r32
+   * - Z15
+     - W1 and W3 were only restated, and the CI time was not estimated.
+     - minor
+     - The plan gives both, and the CI time is in the tools README.
+     - specification, *Release 1.5*; CI

@@ -12,6 +12,65 @@ the west and east edges beside it.
 Figures marked with a run come from the routed layout of that run, and the
 last section names the command that writes each of them.
 
+Release 1.5
+-----------
+
+Release 1.5 is the 1 GHz grade of release 1.4's function, a new layout in
+the same site. The outline, the ports, every pin's shape and layer and the
+pin order are release 1.4's, and the LEF abstract of ``make handoff-1.5``
+must equal release 1.4's, so a chip floorplan takes either grade without a
+change. Everything below the abstract is new: netlist, placement, clock
+tree, wiring, spares, SPEF, GDS and timing views.
+
+.. list-table:: Release 1.5 against release 1.4 at the chip's interface (runs r32 and r33)
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4
+     - Release 1.5
+   * - ``clk_core``
+     - 850 MHz (1.176 ns)
+     - 1 GHz (1.000 ns)
+   * - ``clk_reg``, scan shift
+     - 100 MHz
+     - 100 MHz
+   * - Port budgets outside the block
+     - IB 470 ps, Ethernet 590 ps, register port and scan 4 ns
+     - the same
+   * - Bound on crossings and reset pins
+     - 1.176 ns
+     - 1.000 ns, in both modes
+   * - Clock insertion at SS, mean of the core's registers
+     - 262.5 ps
+     - 272.8 ps
+   * - Clock insertion at FF, mean
+     - 169.5 ps
+     - 178.6 ps
+   * - Sign-off power at full load
+     - 89.948 mW (standard cells 30.499)
+     - 108.14 mW (standard cells 38.183, memories 8 x 5.9)
+   * - Idle power of the standard cells (project's report)
+     - 2.694 mW, 8.8% of full load
+     - 3.090 mW, 8.0% of full load
+   * - Static IR drop with ideal supplies on the M9 pins
+     - 0.753% on ``VDD``
+     - 0.88% on ``VDD``, 0.85% on ``VSS``
+
+The chip's grid may therefore drop at most 2.12% of the supply up to the
+block's pins at 1 GHz. The timing views of ``make handoff-1.5`` are written
+from the 1 GHz constraints, and a top that runs the block at 850 MHz uses
+release 1.4's views instead.
+
+The scan chains are new, with the same ports and clocks: chain 0 holds
+1,016 flops and does not invert, chains 1 to 14 hold 1,017 and invert, and
+chain 15 on ``clk_reg`` holds 600 and does not invert, 15,854 flops in all
+(run r32). The test program takes these lengths and parities for release
+1.5.
+
+The 138 spare groups of release 1.3 are placed again by the same plan, and
+none is used. Every kind lies within 18 um of every cell (16.96 um at
+worst, run r32).
+
 Release 1.4
 -----------
 

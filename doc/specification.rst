@@ -1652,3 +1652,58 @@ same-bank burst rate is measured, not assumed, and recorded beside release
 1.4's. CI adds the patched RTL's sign-off checks (about 5 minutes) and its
 bench in the simulator (about 2 minutes) to the 34 minutes of the last CI
 run, about 41 minutes against the limit of 50.
+
+Outcome
+~~~~~~~
+
+The first run of the grade's flow closed 1 GHz (runs r31 and r32), so no
+second attempt was needed. The step look-ahead and the payload gates went
+in as planned, the tree set-up's payload-gate hook found nothing left to
+gate, and the spare stage placed every group. The worst setup path at SS is
+now a port path (``ib_tx0_ready`` into its output queue, +24.8 ps), with the
+context loop at +26.7 ps and the PSN sum in FMT at +27.0 ps behind it, so
+no unit dominates. Timing repair took 11.2% of cells to LVT and 2.7% to
+SLVT against release 1.4's 7.1% and 2.1%, and the hold repair added 1,466
+buffers. Every spare kind lies within R again, and the clock-spacing
+measure finds only the kinds that the router's taper at the pins makes.
+
+Sign-off of release 1.5 against release 1.4 (runs r32, r33 and r26):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (850 MHz)
+     - Release 1.5 (1 GHz)
+   * - Setup at SS / TT / FF, functional (ps)
+     - +43.4 / +207.1 / +281.8
+     - +24.8 / +127.5 / +181.5
+   * - Hold at SS / TT / FF, functional (ps)
+     - +34.4 / +19.1 / +8.7
+     - +36.6 / +19.5 / +10.4
+   * - Standard-cell power at full load (mW)
+     - 30.499
+     - 38.183, against the goal of 43.0
+   * - Idle power (project's report)
+     - 8.8%
+     - 8.0%, with 99.0% of flops gated
+   * - Vt mix (SLVT / LVT / RVT)
+     - 2.1% / 7.1% / 90.8%
+     - 2.7% / 11.2% / 86.1%
+   * - Hold buffers
+     - 1,098
+     - 1,466
+   * - Cell area (um2)
+     - 11,466
+     - 11,435
+   * - Static IR drop
+     - 0.753%
+     - 0.88%
+   * - Latency, alternating-bank rate, same-bank burst
+     - 7 cycles, 100%, 14
+     - 7 cycles, 100%, 14
+
+The standard cells burn 38.2 mW at 1 GHz, 25% above release 1.4's 30.5 mW
+at 850 MHz, which is 6% more energy per cycle, within the estimate of the
+plan. No directed test covers a READ at d = 1 between halves of different
+MTUs (design review, Z7).

@@ -102,3 +102,24 @@ qpx_engine_r14,standard_cell_power_mw,30.4987
 qpx_engine_r14,synth_cells,47667
 qpx_engine_r14,timed_endpoints,70502
 qpx_engine_r14,wire_length_um,686264
+qpx_engine_r15,bench_alt_bank_rate_pct,100
+qpx_engine_r15,bench_full_end_ns,16796
+qpx_engine_r15,bench_full_start_ns,14695
+qpx_engine_r15,bench_idle_end_ns,18927
+qpx_engine_r15,bench_idle_start_ns,16828
+qpx_engine_r15,bench_latency_cycles,7
+qpx_engine_r15,bench_same_bank_burst,14
+qpx_engine_r15,cell_area_um2,11434.8
+qpx_engine_r15,core_area_um2,39436.1
+qpx_engine_r15,die_area_um2,40301.3
+qpx_engine_r15,excepted_endpoints,4720
+qpx_engine_r15,exceptions,18
+qpx_engine_r15,hold_slack_ns,0.010401
+qpx_engine_r15,max_delays_ns,1
+qpx_engine_r15,period_ns,1
+qpx_engine_r15,power_mw,108.14
+qpx_engine_r15,setup_slack_ns,0.0248
+qpx_engine_r15,standard_cell_power_mw,38.1829
+qpx_engine_r15,synth_cells,47181
+qpx_engine_r15,timed_endpoints,70831
+qpx_engine_r15,wire_length_um,781794
