@@ -462,14 +462,15 @@ $(HANDOFF_CHECK_DIR)/sdc_%.pass: $(HANDOFF_DIR)/$(DESIGN).%.sdc $(HANDOFF_DIR)/$
 # require, from synthesis to the GDS, then the ECO of release 1.1 on release
 # 1.0 and the spares of release 1.3 on release 1.2, then release 1.4's fix on
 # release 1.3 beside release 1.5's own layout. The sign-off command runs on
-# the six configurations with the release bars, three at a time, each with
-# its log under the reports folder, and then the reports and hand-off views
-# of every layout. A run of release 1.5 took 22 minutes and 11.7 GB on eight
-# threads, so three side by side fit the machine. The target fails if any
-# part fails. A sign-off line must not share a line with $(MAKE), which make
-# runs even under -n.
-SIGNOFF_JOBS ?= 5
-SIGNOFF_PARALLEL ?= 3
+# the six configurations with the release bars, two at a time, each with its
+# log under the reports folder, and then the reports and hand-off views of
+# every layout. Three runs side by side on five threads each took the 47 GB
+# machine out of memory, since each run holds about 7 GB in its main process
+# and about 2 GB in each timing session. The target fails if any part
+# fails. A sign-off line must not share a line with $(MAKE), which make runs
+# even under -n.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_PARALLEL ?= 2
 SIGNOFF_CONFIGS = $(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG) $(R12_SIGNOFF_CONFIG) $(R13_SIGNOFF_CONFIG) \
   $(R14_SIGNOFF_CONFIG) $(R15_SIGNOFF_CONFIG)
 
