@@ -768,9 +768,12 @@ specification is the revised one.
      - Seven of release 1.4's nine changed windows were drawn once, and
        the die stays at 337 of 418 windows.
      - moderate
-     - Release 1.5's layout is drawn with further seeds, up to the time
-       the session allowed, with its coverage record.
-     - drc draws, run r34
+     - Release 1.5's layout was drawn five times (the default draw and
+       seeds 1 to 4), every draw passing, for 217 of 418 windows. The
+       stopping rule was not reached, since the fourth seed still added 20
+       windows, and the draws stopped when the clean run of ``make
+       signoff`` needed the machine's memory.
+     - drc draws, run r34; open
    * - W3
      - On a sample of 2,988 nets of release 1.3, 223 places lay below the
        clock tree's spacing rule at M2 pin access.
@@ -865,11 +868,16 @@ specification is the revised one.
      - No test is named for a READ at d = 1 whose halves have different
        MTUs.
      - moderate
-     - The locked testbench stays as it is, and sign-off's mutants on the
-       patched RTL passed. No directed test of that case was written, and
-       whether the random runs reach it was not measured. This stays
-       listed.
-     - mutants, runs r32 and r33; open
+     - The locked testbench stays as it is. A probe counted the case in
+       every run: the ``translate`` run forwards 3,550 requests at d = 1 in
+       each slice, 884 of them with different steps for the two halves, and
+       ``hazard`` and both random runs reach it too. Two faults put into a
+       copy of the new logic (the forwarded step equality held at 1, and
+       the IB step looked up for MTU code 0 alone) each fail ``translate``
+       and ``hazard``. Swapping the two forwarded steps is invisible, since
+       a READ with different steps never advances, and equal steps are the
+       same value.
+     - probe, run r37
    * - Z8
      - The hold budget was misstated as 2,169 instead of twice 1,098.
      - minor

@@ -1646,7 +1646,7 @@ standard-cell power put it near 0.9%, against 3%.
 **Checks.** ``make signoff`` runs for release 1.5 the Vt mix, idle power
 and gated flops, the clock-layer report, the clock-spacing measure over the
 whole tree, the scan chain trace and shift simulation, the spare report,
-the end-of-life report and ``make handoff``, whose LEF must equal release
+the end-of-life report and ``make handoff-1.5``, whose LEF must equal release
 1.4's. The bench runs every test of the patched testbench, so the
 same-bank burst rate is measured, not assumed, and recorded beside release
 1.4's. CI adds the patched RTL's sign-off checks (about 5 minutes) and its
@@ -1705,5 +1705,6 @@ Sign-off of release 1.5 against release 1.4 (runs r32, r33 and r26):
 
 The standard cells burn 38.2 mW at 1 GHz, 25% above release 1.4's 30.5 mW
 at 850 MHz, which is 6% more energy per cycle, within the estimate of the
-plan. No directed test covers a READ at d = 1 between halves of different
-MTUs (design review, Z7).
+plan. No test is named for a READ at d = 1 between halves of different
+MTUs, but the ``translate`` run reaches that case 884 times in each slice,
+and faults in the new logic fail it (design review, Z7).

@@ -148,6 +148,91 @@ Sign-off's worst setup paths at SS and hold paths at FF, functional mode:
     hold   +10.4 ps  u_slice0.u_lock_buffer.entry_pair[180] -> memory write data
     hold   +10.5 ps  ib_rx1_desc[144] -> u_slice1.u_ib_rx_buffer.spare_data[144]
 
+``make release-1.5-equivalence`` proved the synthesized, placed, routed and
+final netlists equal to the patched RTL, each in under half a minute, with
+``scan_en`` held low and the tap cells ignored. Each of the four proofs
+ended equivalent with exit 0.
+
+Run r34: design-rule draws
+--------------------------
+
+The drc check ran alone on the release 1.5 layout with seeds 1 to 4, at
+first three at a time on two threads each beside the record run, each in a
+folder of its own:
+
+.. code-block:: none
+
+    signoff run signoff/qpx_engine_r15.toml --only drc --seed N -j 2 --out /var/cache/qpx/drc15/seedN
+
+Every draw passed, in 1,754 to 2,180 s. With the record run's default draw
+they make five draws, which cover 217 of the 418 windows
+(``runs/drc_coverage_1.5.txt``, written by ``scripts/drc_coverage.py``,
+which fails while a window is undrawn):
+
+.. code-block:: none
+
+    draw default: 84 windows, 84 new, 84 so far
+    draw seed1: 84 windows, 53 new, 137 so far
+    draw seed2: 84 windows, 38 new, 175 so far
+    draw seed3: 84 windows, 22 new, 197 so far
+    draw seed4: 84 windows, 20 new, 217 so far
+    217 of 418 windows drawn, 201 not drawn
+
+The stopping rule of five draws in a row without a new window was not
+reached. Seeds 5 and 6 were started and stopped unfinished, first after the
+first clean run of ``make signoff`` ran out of memory beside them, and then
+to leave the memory to the second clean run and CI. They are not counted.
+
+Run r37: probe of the step look-ahead's test
+--------------------------------------------
+
+A scratch monitor, bound into each slice of the patched RTL for this run
+only, counted the requests in MOD that take a forwarded pair (d = 1), and
+those among them whose two looked-up steps differ, in every run of the
+patched testbench in the simulator at 1 GHz. Every run passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Forwarded requests, slice 0 / 1
+     - with different steps
+   * - ``translate``
+     - 3,550 / 3,550
+     - 884 / 884
+   * - ``hazard``
+     - 172 / 173
+     - 11 / 0
+   * - ``random`` seeds 1 and 2
+     - 261 / 333 and 270 / 351
+     - 0 / 3 and 4 / 3
+   * - the other eight runs
+     - 0 to 526
+     - 0
+
+Two faults put into a copy of the new logic each failed ``translate`` and
+``hazard`` with ``BENCH FAIL (40 errors, stopped)``: the forwarded step
+equality held at 1, and the IB step looked up for MTU code 0 whatever the
+code. Swapping the two forwarded steps passed every run. That change
+cannot be seen, because a READ whose halves have different steps goes to
+the slow path without an update, and with equal steps the two are the same
+value.
+
+Hand-off views
+--------------
+
+``make handoff-1.5`` wrote the views of release 1.5 under
+``build/handoff_1.5`` from the 1 GHz constraints, each corner's timing view
+in a session of its own, and every view check passed. The LEF abstract
+equals release 1.4's byte for byte:
+
+.. code-block:: none
+
+    PASS timing view: 2776 port slacks compared (70 unconstrained in both), largest differences within tolerance -4.3 ps setup at reg_wdata[8], +3.7 ps hold at reg_wdata[8]
+    PASS cells: 68075 of 68075 DEF logic cells with the same master, 0 differing or extra, 0 missing, 0 without a timing model
+    PASS sdc /work/main/build/handoff_1.5/qpx_engine.func.sdc
+    PASS abstract: build/handoff_1.5/qpx_engine.lef equals release 1.4's
+
 Against release 1.4
 -------------------
 

@@ -310,3 +310,53 @@ stage.
      - not run
      - 11,466
      - release_1.4.rst
+   * - r30
+     - 54dde70 (``flow_1.5/trial.mk`` of d78b7af)
+     - release 1.5 trial: release 1.4's function at 1 GHz with release 1.2's flow, detailed placement, ideal clocks
+     - -24.2
+     - -129.3
+     - +12.7 (FF)
+     - not routed
+     - not routed
+     - 22,381 with macros
+     - release_1.5.rst
+   * - r31
+     - 54dde70
+     - release 1.5 first placement of the grade's flow, ideal clocks, before repair
+     - -33.2
+     - -637.5
+     - +19.8 (FF)
+     - not routed
+     - not routed
+     - not reported
+     - release_1.5.rst
+   * - r32
+     - eff49f4
+     - release 1.5 layout to GDS with spares, slack run, reports, first release run (failed the record alone)
+     - +24.8
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0
+     - 11,435
+     - release_1.5.rst
+   * - r33
+     - layout of eff49f4, configuration of 5932a49
+     - release 1.5 record run (``--record``)
+     - +24.8
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0
+     - 11,435
+     - release_1.5.rst
+   * - r34
+     - layout of eff49f4
+     - release 1.5 drc draws, seeds 1 to 4 beside the default draw
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - 11,435
+     - release_1.5.rst
