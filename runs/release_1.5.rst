@@ -306,3 +306,25 @@ Release 1.4's figures are those of its record run r26 and its reports
 The TT and FF setup figures and every hold figure come from the
 ``--only slack,electrical,clocks`` run of r32, and the SS setup, power and
 bench figures from the release runs.
+
+Run r36: CI
+-----------
+
+A clean clone of d8b7c15 with an empty home folder and only ``PATH`` and
+``FLOW_HOME`` set ran ``.ci/run`` at a lower priority while the clean
+``make signoff`` of run r35 shared the machine. It took 2,756 s and ended
+with exit 0:
+
+.. code-block:: none
+
+    == constraints-1ghz-check
+    PASS constraints-1ghz: constraints/qpx_engine_1ghz.func.sdc and constraints/qpx_engine_1ghz.shift.sdc equal their generation
+    == release-1.5-rtl
+    PASS  bench        16 of 16 items passed, 65 s
+    PASS  coverage     3 of 3 items passed, 71 s
+    PASS  mutants      2 of 2 items passed, 214 s
+    == release-1.5-bench
+    16 passed, 0 failed
+
+``release-1.5-bench`` ran all 12 runs of the patched copy's design
+description in the simulator, and every one passed.

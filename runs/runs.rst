@@ -360,3 +360,23 @@ stage.
      - 0
      - 11,435
      - release_1.5.rst
+   * - r36
+     - d8b7c15, clean checkout
+     - CI (``.ci/run``) with the release 1.5 steps
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 11,435
+     - release_1.5.rst
+   * - r37
+     - RTL of eff49f4
+     - release 1.5 probe of the step look-ahead's test, and two faults put into a copy of it
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - release_1.5.rst

@@ -161,11 +161,11 @@ the patched RTL, and sign-off of the patched RTL and testbench. For release
 1.5 it checks that the committed 1 GHz constraints equal their generation,
 runs sign-off of the patched RTL and testbench (lock, design, testbench,
 coverage, mutants) and runs every test of the patched testbench in the
-simulator. It ends with a line `N passed, N failed`. The last landing's CI,
-with the release 1.4 steps, took 2,037 s. The new steps took about 4
-minutes (`release-1.5-rtl`) and under 10 s (`release-1.5-bench`,
-`constraints-1ghz-check`) on their own, which puts CI near 41 minutes
-against the 50 allowed.
+simulator. It ends with a line `N passed, N failed`. From a clean checkout
+of d8b7c15 with an empty home folder and only `PATH` and `FLOW_HOME` set,
+`.ci/run` took 2,756 s, about 46 minutes (16 passed, 0 failed), at a lower
+priority while `make signoff` ran beside it (run r36). That is within the
+50 minutes allowed for CI with release 1.5.
 
 | Target | What it does |
 |---|---|
