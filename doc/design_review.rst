@@ -768,11 +768,10 @@ specification is the revised one.
      - Seven of release 1.4's nine changed windows were drawn once, and
        the die stays at 337 of 418 windows.
      - moderate
-     - Release 1.5's layout was drawn five times (the default draw and
-       seeds 1 to 4), every draw passing, for 217 of 418 windows. The
-       stopping rule was not reached, since the fourth seed still added 20
-       windows, and the draws stopped when the clean run of ``make
-       signoff`` needed the machine's memory.
+     - Release 1.5's layout was drawn nine times (the default draw and
+       seeds 1 to 8), every draw passing, for 269 of 418 windows. The
+       stopping rule was not reached, since the eighth seed still added 8
+       windows, and the session ended the draws there.
      - drc draws, run r34; open
    * - W3
      - On a sample of 2,988 nets of release 1.3, 223 places lay below the

@@ -156,16 +156,16 @@ ended equivalent with exit 0.
 Run r34: design-rule draws
 --------------------------
 
-The drc check ran alone on the release 1.5 layout with seeds 1 to 4, at
-first three at a time on two threads each beside the record run, each in a
-folder of its own:
+The drc check ran alone on the release 1.5 layout with seeds 1 to 8, three
+or two at a time on two threads each beside the record run and the clean
+run of ``make signoff``, each in a folder of its own:
 
 .. code-block:: none
 
     signoff run signoff/qpx_engine_r15.toml --only drc --seed N -j 2 --out /var/cache/qpx/drc15/seedN
 
-Every draw passed, in 1,754 to 2,180 s. With the record run's default draw
-they make five draws, which cover 217 of the 418 windows
+Every draw passed, in 1,668 to 2,180 s. With the record run's default draw
+they make nine draws, which cover 269 of the 418 windows
 (``runs/drc_coverage_1.5.txt``, written by ``scripts/drc_coverage.py``,
 which fails while a window is undrawn):
 
@@ -176,12 +176,18 @@ which fails while a window is undrawn):
     draw seed2: 84 windows, 38 new, 175 so far
     draw seed3: 84 windows, 22 new, 197 so far
     draw seed4: 84 windows, 20 new, 217 so far
-    217 of 418 windows drawn, 201 not drawn
+    draw seed5: 84 windows, 18 new, 235 so far
+    draw seed6: 84 windows, 15 new, 250 so far
+    draw seed7: 84 windows, 11 new, 261 so far
+    draw seed8: 84 windows, 8 new, 269 so far
+    269 of 418 windows drawn, 149 not drawn
 
 The stopping rule of five draws in a row without a new window was not
-reached. Seeds 5 and 6 were started and stopped unfinished, first after the
-first clean run of ``make signoff`` ran out of memory beside them, and then
-to leave the memory to the second clean run and CI. They are not counted.
+reached. Seeds 5 and 6 were first started and stopped unfinished, after
+the first clean run of ``make signoff`` ran out of memory beside them and
+again to leave the memory to the second clean run and CI, and then drawn
+in full once CI had ended. A draw could be ended by a guard if free memory
+fell below 3 GB, which did not happen.
 
 Run r37: probe of the step look-ahead's test
 --------------------------------------------
@@ -306,6 +312,72 @@ Release 1.4's figures are those of its record run r26 and its reports
 The TT and FF setup figures and every hold figure come from the
 ``--only slack,electrical,clocks`` run of r32, and the SS setup, power and
 bench figures from the release runs.
+
+Run r35: ``make signoff`` from a clean checkout
+-----------------------------------------------
+
+A clean clone of d8b7c15 in the workspace, with ``build`` linked to an
+empty folder, an empty home folder and only ``PATH`` and ``FLOW_HOME`` set,
+ran ``make signoff`` once, from 15:28. The builds took about 12 minutes
+and the six sign-off runs ended by 17:30. The reports and hand-off views
+of the six releases, which the target runs last, were still running at
+18:25, when this record was written: the reports of releases 1.0 to 1.4
+had passed and release 1.5's had reached its idle-power report, with no
+FAIL line, and the views had not started. The target's exit code and total
+time were therefore not recorded. The six layouts were rebuilt
+with the checksums of runs r15, r17, r19, r26 and r32:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - DEF
+     - Netlist
+     - ``--release`` run
+   * - 1.0
+     - 3141589d
+     - f3d4afa4
+     - SIGNOFF PASS qpx_engine: 29 passed
+   * - 1.1
+     - 1a7c4e92
+     - 7bf18445
+     - SIGNOFF PASS qpx_engine_eco1: 30 passed
+   * - 1.2
+     - fca8a084
+     - 52e618e2
+     - SIGNOFF PASS qpx_engine_r12: 30 passed
+   * - 1.3
+     - 2bb63b78
+     - 623cfaa8
+     - SIGNOFF PASS qpx_engine_r13: 30 passed
+   * - 1.4
+     - 6ad5b989
+     - c4849c36
+     - SIGNOFF PASS qpx_engine_r14: 30 passed
+   * - 1.5
+     - bd376a06
+     - 42ac4a32
+     - SIGNOFF PASS qpx_engine_r15: 30 passed
+
+.. code-block:: none
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  frozen       4 of 4 items passed, 238 s
+    PASS  lvs          7 of 7 items passed, 405 s
+    PASS  slack        36 of 36 items passed, 587 s
+    PASS  drc          3 of 3 items passed, 2438 s
+    PASS  mutants      2 of 2 items passed, 2530 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS qpx_engine_r15: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The sign-off runs went two at a time on six threads each. A first clean
+attempt at commit 16328fb ran three at a time on five threads, and the
+kernel ended the main process of release 1.2's run when the machine ran
+out of memory beside three design-rule draws and the hand-off views of
+release 1.5. That attempt was stopped, and d8b7c15 changed only the number
+of runs side by side, before this run started again from an empty build
+folder.
 
 Run r36: CI
 -----------

@@ -352,10 +352,20 @@ stage.
      - release_1.5.rst
    * - r34
      - layout of eff49f4
-     - release 1.5 drc draws, seeds 1 to 4 beside the default draw
+     - release 1.5 drc draws, seeds 1 to 8 beside the default draw
      - not run
      - not run
      - not run
+     - 0
+     - 0
+     - 11,435
+     - release_1.5.rst
+   * - r35
+     - d8b7c15, clean checkout
+     - ``make signoff``: six releases to GDS, sign-off with --release two at a time, reports, spare reports, hand-off views
+     - +24.8
+     - 0
+     - +10.4 (FF)
      - 0
      - 0
      - 11,435

@@ -48,10 +48,12 @@ same layout (run r32), and from the design-rule draws (run r34). See
 [runs/release_1.5.rst](runs/release_1.5.rst). Release 1.4's figures are
 those of its own records (runs r25, r26).
 
-Release 1.5 is signed off: its record run ended in **SIGNOFF PASS**, 29
-passed, with nothing open (run r33), and its first release run on the same
-layout passed every item but the record, which had not been written yet
-(run r32).
+Release 1.5 is signed off: its release run inside the clean `make signoff`
+ended in **SIGNOFF PASS**, 30 passed, with nothing open (lock 3 of 3,
+frozen 4 of 4, goals 4 of 4, record 23 of 23, LVS 7 of 7, run r35). In the
+same run, on the same build, the configurations of releases 1.0, 1.1, 1.2,
+1.3 and 1.4 gave SIGNOFF PASS with `--release` (29, 30, 30, 30 and 30
+passed).
 
 | Target | Requirement | Release 1.5 (1 GHz) | Release 1.4 (850 MHz) | Source |
 |---|---|---|---|---|
@@ -70,7 +72,7 @@ layout passed every item but the record, which had not been written yet
 | Signal and power layers | signals M1 to M7, power M8 and M9 | met | met | sign-off routing |
 | Spares | release 1.3's plan, R = 18 um | 138 groups; every kind within R, 16.96 um at worst | 3 kinds listed beyond R | spare report |
 | Clock tree's spacing rule | measured over the whole tree | 5,576 places, all on pieces that the router tapers at pins and one tapered trunk via; listed | not measured whole | clock-spacing report |
-| DRC, LVS | no violation beyond a stock block's | 0 router and 0 DRC violations; LVS clean; 5 draws pass and cover 217 of 418 windows | 0 and 0 | sign-off runs, drc draws |
+| DRC, LVS | no violation beyond a stock block's | 0 router and 0 DRC violations; LVS clean; 9 draws pass and cover 269 of 418 windows | 0 and 0 | sign-off runs, drc draws |
 
 ### Release 1.4
 
@@ -135,9 +137,18 @@ configuration and its record.
 
 Releases 1.0 to 1.4 stay buildable. Their RTL, testbench, constraints and
 flow scripts are frozen. `make signoff` from a clean checkout of d8b7c15
-with an empty build folder (run r35) rebuilt release 1.5's layout to the
-checksums of run r32 (DEF bd376a06, netlist 42ac4a32); its sign-off runs had
-not ended when this was written.
+with an empty build folder (run r35) rebuilt all six layouts to the DEF and
+netlist checksums of runs r15, r17, r19, r26 and r32 (1.0: 3141589d and
+f3d4afa4; 1.1: 1a7c4e92 and 7bf18445; 1.2: fca8a084 and 52e618e2; 1.3:
+2bb63b78 and 623cfaa8; 1.4: 6ad5b989 and c4849c36; 1.5: bd376a06 and
+42ac4a32), and gave SIGNOFF PASS with `--release` on all six
+configurations, the lock check included. The builds and the six sign-off
+runs took from 15:28 to 17:30 (about 2 h); the reports and hand-off views of
+the six releases that follow in the same target were still running when
+this was written, at 18:25, with no failed report so far (they had reached
+release 1.5's idle-power report), so the target's exit code and total time
+were not recorded. Release 1.5's reports and views passed on the working
+build (runs r32 and `make handoff-1.5`).
 
 ## Using the repository
 
@@ -289,13 +300,12 @@ Open items and known limits:
   1.4 the 9 windows that hold a changed shape are each drawn at least once (run
   r27); the rest of the die is release 1.3's. Release 1.1 has 33 draws
   covering 345 windows ([runs/drc_coverage_1.1.txt](runs/drc_coverage_1.1.txt)).
-- Release 1.5's layout has five design-rule draws, the default one and
-  seeds 1 to 4, all passing, which cover 217 of its 418 windows
+- Release 1.5's layout has nine design-rule draws, the default one and
+  seeds 1 to 8, all passing, which cover 269 of its 418 windows
   ([runs/drc_coverage_1.5.txt](runs/drc_coverage_1.5.txt), run r34). The
   stopping rule of five draws in a row without a new window was not
-  reached: the fourth seed still added 20 windows. The session's time and
-  memory went to the clean run of `make signoff`, with which the draws
-  could not share the machine.
+  reached: the eighth seed still added 8 windows. The session's time and
+  memory went first to the clean run of `make signoff` and CI.
 - Release 1.2's layout keeps only the default draw of 84 windows (finding
   U1, [runs/drc_coverage_1.2.txt](runs/drc_coverage_1.2.txt)). Release 1.3 has the same base layers with the spares added, so its
   draws cover the same base.
