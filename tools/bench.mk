@@ -6,6 +6,7 @@
 #   make -f tools/bench.mk bench-model      the reference model's own checks
 #   make -f tools/bench.mk bench-poppy-hazard   one run (likewise bench-verilator-NAME)
 #   make -f tools/bench.mk xcheck           control outputs after a four-state start in Poppy
+#   make -f tools/bench.mk word-map WORD_MAP_RTL=DIR   release 1.6's memory wrapper in both simulators
 
 BENCH_BUILD ?= build/bench
 BENCH_JOBS ?= 4
@@ -39,7 +40,8 @@ endif
 bench_field = $(patsubst $1:%,%,$(filter $1:%,$(BENCH_FIELDS)))
 
 BENCH_RTL = $(call bench_field,rtl)
-BENCH_MODELS = sim/fakeram_256x128.sv sim/ICGx1_ASAP7_75t_R.sv
+MEMORY_MODEL ?= sim/fakeram_256x128.sv
+BENCH_MODELS = $(MEMORY_MODEL) sim/ICGx1_ASAP7_75t_R.sv
 DESIGN_MODEL := $(call bench_field,model)
 BENCH_MODEL ?= $(DESIGN_MODEL)
 BENCH_SOURCES = $(patsubst $(DESIGN_MODEL),$(BENCH_MODEL),$(call bench_field,tb))
@@ -117,6 +119,22 @@ xcheck:
 	@printf '%s\n' $(BENCH_RTL) $(BENCH_MODELS) $(XCHECK_SOURCES) > $(BENCH_BUILD)/xcheck.f
 	$(call bench_timed,poppy sim -f $(BENCH_BUILD)/xcheck.f --top qpx_reset_x_tb --threads 1 --build-threads 1,$(BENCH_BUILD)/poppy/xcheck.log)
 	$(call bench_verdict,$(BENCH_BUILD)/poppy/xcheck.log,poppy xcheck,X-CHECK PASS)
+
+# Word map of release 1.6's memory wrapper, in both simulators. WORD_MAP_RTL
+# is the folder of the patched RTL, and a modified copy there shows the test
+# fail.
+WORD_MAP_RTL ?= build/release_1.6/source/rtl
+WORD_MAP_SOURCES = $(addprefix $(WORD_MAP_RTL)/,qpx_pkg.sv qpx_sram.sv qpx_context_bank.sv) sim/fakeram7_256x256.sv \
+  pair_word/word_map_tb.sv
+
+.PHONY: word-map
+word-map:
+	@mkdir -p $(BENCH_BUILD)/word_map
+	$(call bench_timed,poppy sim $(WORD_MAP_SOURCES) --top word_map_tb --threads 1 --build-threads 1,$(BENCH_BUILD)/word_map/poppy.log)
+	$(call bench_verdict,$(BENCH_BUILD)/word_map/poppy.log,poppy word_map,WORD MAP PASS)
+	$(call bench_timed,verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style --top-module word_map_tb \
+	  -Mdir $(BENCH_BUILD)/word_map/verilator $(WORD_MAP_SOURCES) && $(BENCH_BUILD)/word_map/verilator/Vword_map_tb,$(BENCH_BUILD)/word_map/verilator.log)
+	$(call bench_verdict,$(BENCH_BUILD)/word_map/verilator.log,verilator word_map,WORD MAP PASS)
 
 bench-clean:
 	rm -rf $(BENCH_BUILD)/poppy $(BENCH_BUILD)/verilator $(BENCH_BUILD)/files.f $(BENCH_BUILD)/xcheck.f

@@ -5,7 +5,8 @@
 
 POPPY ?= poppy
 NETLIST_SIM = $(POPPY) sim -nospecify --threads $(THREADS) --build-threads $(THREADS)
-NETLIST_SOURCES = -f $(SIM_CELL_DIR)/cells.f sim/fakeram_256x128.sv $(REPORT_NETLIST)
+MEMORY_MODEL ?= sim/fakeram_256x128.sv
+NETLIST_SOURCES = -f $(SIM_CELL_DIR)/cells.f $(MEMORY_MODEL) $(REPORT_NETLIST)
 WORKLOAD_SOURCES = rtl/qpx_pkg.sv tb/qpx_ref_model.sv tb/qpx_tb.sv
 
 # Workload on the netlist, whole, for its windows and verdict
