@@ -928,3 +928,122 @@ specification is the revised one.
      - minor
      - The plan gives both, and the CI time is in the tools README.
      - specification, *Release 1.5*; CI
+
+Review of release 1.5, and the plan of release 1.6
+---------------------------------------------------
+
+Release 1.5 was read again after its release (T1 to T5). The plan of
+release 1.6, that is the specification's *Release 1.6* section with the
+trial's figures, the memory patch and model, the derivative's flow folder
+(configuration, floorplan, power grid, link-region hook and make file),
+the abstract comparison script and the sign-off configuration with the
+locked limits, was read against the job's requirements of the derivative,
+the project's requirements, the kit's LEF and Liberty of the new memory,
+and the design-review rows Z1, Z7, W2 and W3, from 20:50 to 21:06, before
+the first run of the derivative's flow at 21:16 (run r39). The reading ran
+no flow. It found Q1 to Q12, and the plan in the specification is the
+revised one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The word-map target had no recipe, so CI would count it as passed
+       without running anything.
+     - serious
+     - ``make release-1.6-word-map`` runs the unit test in both
+       simulators. It fails with the halves swapped (1,136 errors) and
+       with a bit moved (181 errors).
+     - word-map test, run r44; CI
+   * - Q2
+     - The plan budgeted the ready inputs at about 150 ps, where release
+       1.5's paths used about 470 of 495 ps (IB) and 349 of 375 ps
+       (Ethernet).
+     - serious
+     - The plan splits release 1.5's routed paths: IB 365 ps of logic
+       (pin and hold cell 53, input buffer 25, five levels of queue state
+       251, hold cell at the flop 48), Ethernet 248 ps. The state logic
+       dominates, and the budget keeps release 1.5's slack.
+     - specification, *Release 1.6*; port paths, run r42
+   * - Q3
+     - Nothing enforced the port-flop strips or the 10 um rule, and the
+       port-path report passed with flops 14.5 and 15.2 um in.
+     - serious
+     - The link-region hook fails on a port flop outside its link region
+       and prints each strip's fill (23%). ``make port-slack`` measures
+       every port flop and fails beyond ``PORT_EDGE_MAX_UM`` (10 um for
+       release 1.6); on the trial it failed at 13.9 and 15.2 um.
+     - port-path report, runs r38, r39 and r42
+   * - Q4
+     - A comment of the flow configuration said that both plans had been
+       judged and one chosen, before either had run.
+     - serious
+     - The comment was removed. The choice stands in the release's make
+       file, written after runs r39 and r40.
+     - ``flow_1.6/release.mk``
+   * - Q5
+     - The plan had the clock's root run 85 um north over a memory,
+       where the trial ran it 25 um east on M6 below the memory, and gave
+       no clock figures.
+     - minor
+     - The plan describes the trial's root and gives its latency and skew
+       beside release 1.5's.
+     - specification, *Release 1.6*; clock tree report, run r42
+   * - Q6
+     - The hold plan rested on input counts alone, near the budget of
+       2,196 if each input took two cells.
+     - minor
+     - The plan says so, and the record counts the hold cells of release
+       1.6 against the budget.
+     - power groups, run r42
+   * - Q7
+     - The unit table mixed bases, dropped the means and named no read
+       path into SEL.
+     - minor
+     - Each column's basis is given, the means are back, and the read
+       data's ends are named.
+     - specification, *Release 1.6*
+   * - Q8
+     - The strap count over a memory was given for both nets together.
+     - minor
+     - Corrected to about 12 of each net, with the corner voltage of the
+       drop estimate.
+     - specification, *Release 1.6*
+   * - Q9
+     - The model enrolls both halves of its word, so the testbench's edge
+       totals are twice the real pins' edges.
+     - minor
+     - Stated in the specification and the integration notes. No test
+       asserts that the two entries of a macro count the same edges.
+     - listed
+   * - Q10
+     - The spare argument measured distance to a row, not to a spare.
+     - minor
+     - Rewritten. The spare report measures R from every cell to each
+       kind and fails beyond it.
+     - spare report, run r42
+   * - Q11
+     - Pins were copied from a rebuilt floorplan DEF rather than the
+       frozen start, with no check after placing, and the abstract
+       comparison skipped lines it could not read.
+     - minor
+     - The floorplan copies the pins from release 1.5's final DEF and
+       fails if a pin's layer or shape differs after placing. The
+       comparison fails on an unread line or a missing obstruction, and
+       was seen to fail on a moved pin shape, a changed size and an
+       unknown statement.
+     - ``flow_1.6/floorplan.tcl``, ``scripts/compare_abstracts.py``;
+       sign-off frozen check, run r42
+   * - Q12
+     - The plan left out T1 to T4, a rule to choose the floorplan and a
+       floorplan check in CI.
+     - minor
+     - Added. CI runs no floorplan check of release 1.6; its floorplan
+       script checks outline, pins and memories on every run.
+     - specification, *Release 1.6*

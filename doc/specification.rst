@@ -1708,3 +1708,321 @@ at 850 MHz, which is 6% more energy per cycle, within the estimate of the
 plan. No test is named for a READ at d = 1 between halves of different
 MTUs, but the ``translate`` run reaches that case 884 times in each slice,
 and faults in the new logic fail it (design review, Z7).
+
+Release 1.6
+-----------
+
+Release 1.6 is a derivative of release 1.5 with one ``fakeram7_256x256``
+memory per context bank in place of two ``fakeram_256x128``. Both halves of
+a pair share one word, so the block has four memories instead of eight,
+with fewer macro edges, halos, clock pins and memory test collars for the
+chip. The function, the 1 GHz grade, the outline, the ports, the pins and
+their order are release 1.5's, and so are the constraints. It is a new
+synthesis and layout.
+
+The new macro is 33.25 x 84 um, the area of two 256x128 memories. Its 523
+signal pins lie on M4 along its west edge in R0 at a pitch of 0.144 um:
+read data at the south end (0.05 to 36.8 um), write data above it (39.7 to
+76.5 um), then the address, ``we_in``, ``ce_in`` and ``clk`` at the north
+end. Its supply rails cross it on M4 at the 256x128's pitch. The kit gives
+it a typical view only, with the 256x128's access time (218 ps) and setup
+(50 ps), so the grade derates it by 14% at both corners as before. Each
+memory is taken at 11.8 mW at full rate, 47.2 mW for the four, the same sum
+as release 1.5's eight. The kit's energy per access is no saving, and no
+figure here rests on it.
+
+Plan
+~~~~
+
+The plan below was written after the trial and before the first run of the
+derivative's flow, and read against the requirements before that run
+(design review, *Review of the release 1.6 plan*).
+
+**Trial (run r38).** Release 1.5's patched RTL with the memory change was
+synthesized and taken through global routing with release 1.5's flow and
+the first floorplan (``make release-1.6-trial``), with scan flops, clock
+gates, OCV, the aging derates and the uncertainty in. Synthesis gave 46,950
+cells, 15,854 of them registers. At placement with ideal clocks, before
+timing repair, the worst setup slack at SS was +15.4 ps and hold at FF
++10.5 ps. Global routing had no overflow, 0.6% of the die above the
+router's capacity (2.9% for release 1.5) and 849,973 um of wire (937,357).
+Its tightest spot lies over the north-west memory, 4 um from its pin edge
+at the read-data end, on the layers above the macro, among the memory
+grid's M5 straps and via stacks. The tree builder gave 254 to 296 ps of
+latency and 41.8 ps of skew against its bound of 30 ps (release 1.5's
+routed tree: 272.8 ps mean latency and 31.3 ps of skew at SS).
+
+**Memory.** ``qpx_sram`` wraps the new macro and keeps the bank's two
+halves apart at its ports: the IB half writes and reads bits 127:0 of the
+word and the RoCE half bits 255:128, the order of the pair in
+``qpx_pkg``, so a row holds what the two memories of release 1.5 held at
+that row. ``qpx_context_bank`` has one instance where it had two, with the
+same port select and the same idle enables during scan shift. The banks'
+read and write timing is unchanged, since both halves were always read and
+written together at the same row, and the macro has the same access time
+and setup. Only the wires change, as below.
+
+The project's model ``sim/fakeram7_256x256.sv`` has the LEF's and Liberty's
+pins and directions, replaces a row on a write and holds ``rd_out`` on a
+write and while ``ce_in`` is low, as the 256x128 model does. The locked
+testbench counts the clock edges of four memories in each slice to check
+the slice's memory gating. The model enrolls each half of its word in that
+table, both counting the edges of its one clock pin, so the testbench runs
+unchanged and its gating bound still holds. The edge totals that the
+testbench prints are then twice the edges at the real clock pins, and its
+count of four memories a slice no longer tells the macros apart. A unit test reads the model's
+word after writes through the bank's three write ports and fails when the
+halves are swapped or a bit is moved (``make release-1.6-word-map``).
+
+**Floorplan.** Release 1.5's die (185.652 x 217.080 um) and core, and its
+pins copied shape for shape from release 1.5's floorplan. The memories
+keep release 1.5's rows against the north and south core edges, with the
+read data next to the central band, where SEL and MOD take it and the
+lock and write-back buffers drive the write data and address. They also
+keep release 1.5's span across the middle (44.6 to 141.1 um), so the link
+regions, the central band (46.9 um) and the south pins keep their room.
+Two plans are judged at placement and global routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plan
+     - Memories of a slice
+     - Pin channels
+   * - facing
+     - bank 0 west with its pins east, bank 1 east with its pins west
+     - one channel of 30 um between them, 1,046 pins
+   * - outward
+     - back to back on the centre line, pins facing the link regions
+     - two channels of 15 um, 523 pins each
+
+Release 1.5's channels were 15 um for 534 pins each. A channel's nets leave
+it vertically through its mouth on M3, M5 and M7, about 64 tracks a micron
+together, so both plans give a net about 1.8 tracks, as release 1.5 did.
+The facing plan puts the two banks' read data next to each other and to the
+bank multiplexer in the channel, and its mouth opens onto the middle of the
+band. The outward plan puts each bank's nets next to a link region, whose
+port flops they must pass. The trial used the facing plan. The plan that goes to detailed routing
+has no overflow at global routing, the smaller share of the die above the
+router's capacity, and the better worst slack at placement and at the
+memory and port paths; wire length decides a tie. The clock pin enters on
+the south edge at 68.6 um, through the mouth of release 1.5's west
+channel. Both plans cover that point with a memory. In the trial the root
+net ran about 25 um east on M6 in the 1 um strip between the south core
+edge and the memory, to the root buffer at the far end of the channel
+(93, 2), and the clock-spacing measure covers it with the rest of the
+tree. The soft blockages at the channel mouths stay, 4 um
+deep, across each channel.
+
+**Port flops (finding T5).** Release 1.5's worst setup paths were the
+``*_tx_ready`` inputs into the output queues' state (+24.8 ps IB, +26.2 ps
+Ethernet), and its Ethernet queue's ring count sat 13 to 15 um from the
+edge, inside a 14 um link region. The trial read the same end 14.5 um in.
+Every flop of a link region that an input port reaches, or that drives an
+output port, now goes into a strip 8 um wide along the core edge, inside
+its link region, so that each lies within 10 um of the die edge. The
+budgets inside the block stay 495 ps for IB and 375 ps for Ethernet, less
+the capture clock's arrival against the tree's mean. Release 1.5's routed
+paths (layout tool's timer on its final netlist and extraction) split as
+follows. IB: the pin and its hold buffer 53 ps, the input buffer 25 ps,
+five levels of queue state logic (OA21, a buffer with a fan-out of 16,
+OR2, INV, AO32) 251 ps, and a hold buffer at the flop 48 ps, 365 ps in
+all. Ethernet: the input buffer 38 ps and eight levels of ring-count logic
+210 ps, 248 ps in all. The state logic, not the wire, dominates, and the
+flops already sat near their pins. The strip shortens the wire from the
+pin by up to 6 um, a few picoseconds, so we budget these inputs at
+release 1.5's figures (+24.8 and +26.2 ps) and no worse than +15 ps.
+The record gives them beside release 1.5's, and the port-slack report fails
+when a port flop lies beyond 10 um.
+
+**Budget by unit.** Each unit has the period less the uncertainty and the
+capture flop's setup, about 935 ps at SS. The worst setup slack of each
+unit at placement, with ideal clocks, before repair
+(``scripts/unit_slack.tcl``). The release 1.5 column is the same script
+on the routed netlist with the flow's extraction and the layout tool's
+timer, which reads the output queues' port path at +16.8 ps where sign-off
+read +24.8 ps; the trial's is the placed database with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.5, routed (r32)
+     - Trial, placed (r38)
+     - Dominating stage
+     - Means
+   * - Arbiter
+     - +33.4
+     - +91.2
+     - bank decode and round robin
+     - placement
+   * - Context loop
+     - +20.0
+     - +15.4
+     - ``wb_roce`` through the origin multiplexers and the add into WB
+     - Vt and sizing
+   * - Lock and write-back buffer
+     - +228.2
+     - +230.6
+     - dirty-entry compare
+     - none
+   * - Translate
+     - +23.4
+     - +23.2
+     - READ steps and their equality in SEL
+     - Vt and sizing
+   * - Output formatting, slow-path decision
+     - +19.9, +58.3
+     - +62.7, +57.6
+     - PSN sum, grant to the selects of ``rd_desc``
+     - Vt and sizing
+   * - Ingress buffers
+     - +40.0
+     - +91.7
+     - payload gates and spare valid
+     - port-flop strip
+   * - Output queues
+     - +16.8
+     - +53.2
+     - ready input into the ring count
+     - port-flop strip, Vt and sizing
+   * - Register port
+     - +696.6
+     - +763.3
+     - crossing bounds
+     - none
+
+The memory paths at the same stage, against release 1.5's floorplan with
+release 1.5's RTL (run r38, the rebuilt release 1.5 placement):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Release 1.5
+     - Trial
+   * - Address into the pins, from the lock buffer
+     - +59.5
+     - +149.6
+   * - Write data into the pins, from WB and the lock buffer
+     - -33.2
+     - +39.2
+   * - Write and chip enables
+     - +134.3
+     - +193.7
+   * - Read data into ``mod_source`` and ``mod_target`` (MOD); the same
+       pins also feed SEL's pair select, which ends in those registers
+     - +331.7
+     - +406.1
+
+Timing repair after the tree closes all of these, as it did for release
+1.5, whose routed worst path was +24.8 ps. The plan asks for a placed
+worst slack within 5% of the period (50 ps) before the tree.
+
+Port paths in the trial (``make port-slack``, SS, ideal clocks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Link
+     - Budget in the block
+     - Worst input path
+     - Worst output path
+   * - IB (west)
+     - 495 ps
+     - +105.3 ps, flop 1.9 um from the edge
+     - +180.5 ps, 8.5 um
+   * - Ethernet (east)
+     - 375 ps
+     - +53.2 ps, 14.5 um
+     - +82.9 ps, 15.2 um
+   * - Register port (south)
+     - 5.965 ns
+     - +4,888.7 ps
+     - +5,606.8 ps
+
+**Power grid.** Release 1.0's grid: M1 and M2 rails, M5 straps at 2.7 um,
+the M8 and M9 mesh with the block pins on M9. The memory grid now names
+the new macro: M5 straps at 2.7 um over each memory take its M4 rails and
+join the M8 mesh, about 12 VDD and 12 VSS straps over each macro (6 of
+each over a 256x128).
+A memory at 11.8 mW draws about 17 mA from each rail at the typical
+corner's 0.7 V, which sign-off's drop analysis uses, twice a 256x128's, through the same strap density over twice the width, so the
+drop inside a memory's footprint stays about as before. The sum over the
+block is unchanged, so we estimate the static drop near release 1.5's
+0.88%, at most 1.2%, against 3%. Sign-off adds the limits' 11.8 mW to each
+instance of the macro, and the project's figures take the same value,
+never the kit's energy per access.
+
+**Vt and hold.** As release 1.5: the flops become RVT after the scan swap,
+repair may take any cell to LVT or SLVT, and recovery gives the slack back.
+We expect SLVT on about 3% of cells, against the limit of 32%. The memory
+inputs need about 50 ps of hold at FF each, and release 1.5's worst hold
+end was memory write data from the lock buffer (+10.4 ps). The four macros
+have 1,064 inputs, against 1,104 on the eight, so we expect about release
+1.5's 1,466 hold buffers and keep the budget of 2,196. This plan does not
+split release 1.5's count by end; the record gives release 1.6's hold cells
+into the memory inputs apart from the rest. In the facing plan 532 inputs
+of a slice share one channel with the bank multiplexer, and two hold cells
+an input would take about 150 um2 of its 2,500 um2; the record gives the
+hold cells placed there.
+
+**Clock tree.** Four memory clock pins instead of eight, among 15,854
+flops, so the tree changes only where the memories sit. The tree set-up of
+release 1.2 and its trunk layers (M5 to M7) stay. The clock-spacing
+measure must find no trunk place below the rule (finding T4): release
+1.5's one such place, a trunk via 62 nm from a supply via pad on M7, is
+traced to its cause on the first routed layout and fixed there. The pin
+tapers stay listed with their count.
+
+**Spares.** Release 1.3's stage on the derivative's routed database, the
+same kinds per group, R = 18 um. Grid points over a memory move to the
+nearest row. The 16 um grid has a point within 11.3 um of any spot, and a
+point moved off a memory lands at most 16.6 um from where it was, so a
+cell next to the wide macro may lie beyond R of some kind. The spare
+report measures R from every cell to the nearest spare of each kind and
+fails beyond it; a kind beyond R is fixed by adding its group at the
+memory's edge.
+
+**Power.** Release 1.5's standard cells burnt 38.183 mW at full load. The
+same logic with shorter memory wires should burn about the same, 37 to 40
+mW against the goal of 43.0 mW, and idle power about 8% of full load
+against 15%, with at least 99% of flops gated. The memories add 47.2 mW at
+full load, as before.
+
+**Design rules.** The sign-off drc draws 84 of the 418 windows of 10 um.
+The ``--seed`` draws on release 1.6's layout start in the background from
+its first layout that looks closed, two at a time on two threads each,
+until five draws in a row add no window. Release 1.5's draws go on beside
+them with the threads that the layout runs leave free (finding T2).
+
+**Clean run.** ``make signoff`` runs once from a clean checkout on an empty
+build folder with all seven releases, and its record gives the exit code,
+the total time, each verdict and each checksum (finding T1). The seven
+sign-off runs go two at a time, since three ran the machine out of memory.
+
+**Step look-ahead test (finding T3).** A directed test, ``read_steps``, in a
+testbench patch of release 1.6, drives READs at d = 1 whose halves have
+different MTUs in both orders and both slices, and counts the case. It runs
+on release 1.5's RTL and on release 1.6's, and fails on both faults of run
+r37.
+
+**Clock spacing (finding T4).** Release 1.5's one trunk place below the
+rule is a leaf net's M6 to M7 via, 62 nm from the M7 pad of a supply via
+stack, 6.5 um from its own pin, where the router applied its pin taper
+away from the pin. Release 1.6's measure allows no via or wire place
+beside the supply grid, so such a place fails it and is fixed at its cause
+on the routed database.
+
+**Checks.** ``make signoff`` runs for release 1.6 the Vt mix, idle power
+and gated flops, the clock-layer report, the clock-spacing measure, the
+scan chain trace and shift simulation, the spare report, the end-of-life
+report, unit slack on the routed netlist and at placement, port-path slack,
+and ``make handoff-1.6``, whose LEF must keep release 1.5's pins and
+outline (``scripts/compare_abstracts.py``). The testbench with release
+1.1's and 1.4's patches and the new test of the step look-ahead (finding
+T3) runs on the patched RTL in both simulators. CI adds the derivative's
+RTL checks, its bench in the simulator and the word-map test, about 8
+minutes, to release 1.5's 46 minutes, within the limit of 60. CI runs no
+floorplan check of release 1.6; its floorplan script checks the outline,
+the pins against release 1.5's and the four memories on every run.
