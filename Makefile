@@ -126,8 +126,10 @@ $(STAMPS)/final: FORCE $(STAMPS)/eco
 # Synthesis
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/counts.txt
 
+MEMORY_MACRO ?= fakeram_256x128
+
 $(SYNTH_DIR)/counts.txt: $(SYNTH_NETLIST) scripts/netlist_stats.py
-	python3 scripts/netlist_stats.py $< --macro fakeram_256x128 > $@
+	python3 scripts/netlist_stats.py $< --macro $(MEMORY_MACRO) > $@
 
 # Layout
 # The flow's do- targets run its stages unconditionally, and the stamps above
@@ -265,11 +267,12 @@ equivalence: $(EQUIVALENCE_PASSES)
 # patched copy of the RTL and testbench gets the same checks of its own, and
 # release 1.2 the same flow checks and proofs as release 1.0. Release 1.5's
 # generated constraints must equal their generation, and its patched RTL
-# gets sign-off's RTL checks and its testbench runs in the simulator.
+# gets sign-off's RTL checks and its testbench runs in the simulator, and so
+# do release 1.6's, whose memory wrapper gets its word-map test too.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 CI_STEPS := signoff-rtl flow-ci equivalence signoff-early xcheck eco-signoff-rtl release-1.2-ci release-1.2-equivalence \
   release-1.3-ci release-1.3-equivalence release-1.4-ci release-1.4-equivalence release-1.4-rtl \
-  constraints-1ghz-check release-1.5-rtl release-1.5-bench
+  constraints-1ghz-check release-1.5-rtl release-1.5-bench release-1.6-rtl release-1.6-bench release-1.6-word-map
 
 ci:
 	@passed=0; failed=0; \
@@ -307,6 +310,9 @@ include flow_1.4/release.mk
 
 # Release 1.5: the 1 GHz grade of release 1.4's function
 include flow_1.5/release.mk
+
+# Release 1.6, release 1.5's function with one 256x256 memory per context bank
+include flow_1.6/release.mk
 
 # Die windows that the sign-off design-rule draws covered
 include scripts/drc_coverage.mk

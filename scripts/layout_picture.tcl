@@ -6,6 +6,7 @@ foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] {
   read_lef $lef
 }
 read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeram7_256x256.lef
 read_def $::env(PICTURE_DEF)
 
 # Own drawing

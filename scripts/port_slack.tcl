@@ -18,7 +18,11 @@ set die_uy [expr {double([$die yMax]) / $dbu}]
 proc edge_distance {pin edge} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set inst [$block findInst [get_full_name [get_property $pin instance]]]
+  set name [get_full_name [get_property $pin instance]]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
   if {$inst eq "NULL"} {
     return "-"
   }
@@ -31,6 +35,8 @@ proc edge_distance {pin edge} {
     south { return [format %.1f $y] }
   }
 }
+
+source [file join [file dirname [file normalize [info script]]] port_flops.tcl]
 
 puts "Port paths at one corner, placement parasitics"
 puts [format "%-8s %-4s %9s %9s  %s" link dir "slack ps" "edge um" "register pin"]
@@ -62,8 +68,34 @@ foreach {link pattern edge} {ib ib_* west eth eth_* east reg reg_* south} {
       [edge_distance $register $edge] [get_full_name $register]]
   }
 }
+
+# Distance of every link's port flops from its edge
+# Each flop that an input port reaches, or that drives an output port, is
+# measured. With PORT_EDGE_MAX_UM set, one beyond that distance fails.
+foreach {link pattern edge} {ib ib_* west eth eth_* east} {
+  set flops [port_flops $pattern]
+  set worst 0.0
+  set worst_flop "-"
+  foreach flop $flops {
+    set distance [edge_distance [lindex [get_pins -of_objects [get_cells $flop]] 0] $edge]
+    if {$distance eq "-"} {
+      puts "FAIL port_slack: port flop $flop not found in the layout"
+      incr failed
+    } elseif {$distance > $worst} {
+      set worst $distance
+      set worst_flop $flop
+    }
+  }
+  puts [format "%-8s %d port flops, farthest %.1f um from the edge: %s" $link [llength $flops] \
+    $worst $worst_flop]
+  if {[info exists env(PORT_EDGE_MAX_UM)] && $worst > $env(PORT_EDGE_MAX_UM)} {
+    puts "FAIL port_slack: $link port flop $worst_flop $worst um from the edge, limit $env(PORT_EDGE_MAX_UM) um"
+    incr failed
+  }
+}
+
 if {$failed} {
-  puts "FAIL port_slack: $failed groups without a timed path"
+  puts "FAIL port_slack: $failed checks failed"
   exit 1
 }
 puts "PASS port_slack"

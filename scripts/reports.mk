@@ -48,7 +48,7 @@ report_verdict = grep -E '^(PASS|FAIL) ' $(1) || { tail -n 20 $(1); echo "no ver
 open_script = openroad -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
   || { grep -E '^FAIL |rror' $(2) || tail -n 20 $(2); echo "failed: $(1), see $(2)"; exit 1; }
 
-.PHONY: reports vt-mix utilization clock-layer-report clock-tree-report eol-report idle-power power-groups scan-shift \
+.PHONY: reports port-slack vt-mix utilization clock-layer-report clock-tree-report eol-report idle-power power-groups scan-shift \
   unit-slack unit-slack-place handoff-views \
   signoff clean-reports
 reports: vt-mix utilization clock-layer-report clock-tree-report eol-report idle-power scan-shift
@@ -111,11 +111,17 @@ $(REPORT_DIR)/clock_layers.pass: $(REPORT_DEF) $(REPORT_GUIDES) $(GRADE_MK) scri
 # only, and the library draws its pins at that spacing too. Those kinds are
 # listed with their reason, as is the one tapered trunk via that the
 # router left 62 nm from a supply stripe on M7 in releases 1.4 and 1.5.
-# Every other place fails.
+# Every other place fails. Release 1.6 lists two more vias that the router
+# tapered beside signal wiring (CLOCK_SPACING_VIA_SIGNAL).
+CLOCK_SPACING_TRUNK_VIA ?= 1
+CLOCK_SPACING_VIA_SIGNAL ?=
+CLOCK_SPACING_VIA_REASON := a via that the router tapered in the trunk, 62 nm from a supply stripe against 64 nm
+CLOCK_SPACING_SIGNAL_REASON := a via that the router tapered near a pin: the root at the clock's block pin, and a gate output 0.23 um from its cell pin
 CLOCK_SPACING_ALLOW = \
   --allow pin-metal "no closer to its neighbour than the cell pin below it, which the library draws at the default spacing" \
   --allow pin-access "the router tapers the rule to the default spacing on the pieces that reach a pin" \
-  --allow via/power-grid "a via that the router tapered in the trunk, 62 nm from a supply stripe against 64 nm"
+  $(if $(CLOCK_SPACING_TRUNK_VIA),--allow via/power-grid "$(CLOCK_SPACING_VIA_REASON)") \
+  $(if $(CLOCK_SPACING_VIA_SIGNAL),--allow via/signal "$(CLOCK_SPACING_SIGNAL_REASON)")
 
 .PHONY: clock-spacing
 clock-spacing: $(REPORT_DIR)/clock_spacing.pass
@@ -213,6 +219,21 @@ $(REPORT_DIR)/unit_slack_place.pass: $(REPORT_PLACE_DB) $(FUNC_SDC) $(GRADE_TCL)
 	  SLACK_RC=$(PLATFORM_DIR)/setRC.tcl SLACK_GRADE=$(GRADE_TCL) \
 	  $(call layout_script,scripts/unit_slack.tcl,$(REPORT_DIR)/unit_slack_place.rpt)
 	@$(call report_verdict,$(REPORT_DIR)/unit_slack_place.rpt)
+	touch $@
+
+# Port paths of each link at SS on the placed database, with how far the
+# register sits from its edge. PORT_EDGE_MAX_UM bounds the distance of every
+# port flop.
+PORT_EDGE_MAX_UM ?=
+port-slack: $(REPORT_DIR)/port_slack.pass
+
+$(REPORT_DIR)/port_slack.pass: $(REPORT_PLACE_DB) $(FUNC_SDC) $(GRADE_TCL) scripts/port_slack.tcl scripts/port_flops.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	env TIMING_LIBS="$(SLOW_LIB_FILES)" TIMING_DB=$(REPORT_PLACE_DB) TIMING_SDC=$(FUNC_SDC) \
+	  TIMING_RC=$(PLATFORM_DIR)/setRC.tcl $(if $(PORT_EDGE_MAX_UM),PORT_EDGE_MAX_UM=$(PORT_EDGE_MAX_UM)) \
+	  $(call layout_script,scripts/port_slack.tcl,$(REPORT_DIR)/port_slack.rpt)
+	@$(call report_verdict,$(REPORT_DIR)/port_slack.rpt)
 	touch $@
 
 # Kit cell models for netlist simulation
@@ -461,8 +482,9 @@ $(HANDOFF_CHECK_DIR)/sdc_%.pass: $(HANDOFF_DIR)/$(DESIGN).%.sdc $(HANDOFF_DIR)/$
 # Release 1.0 and release 1.2 are rebuilt side by side as their inputs
 # require, from synthesis to the GDS, then the ECO of release 1.1 on release
 # 1.0 and the spares of release 1.3 on release 1.2, then release 1.4's fix on
-# release 1.3 beside release 1.5's own layout. The sign-off command runs on
-# the six configurations with the release bars, two at a time, each with its
+# release 1.3 beside release 1.5's own layout, and then release 1.6's, whose
+# pins come from release 1.5's floorplan. The sign-off command runs on the
+# seven configurations with the release bars, two at a time, each with its
 # log under the reports folder, and then the reports and hand-off views of
 # every layout. Three runs side by side on five threads each took the 47 GB
 # machine out of memory, since each run holds about 7 GB in its main process
@@ -471,23 +493,30 @@ $(HANDOFF_CHECK_DIR)/sdc_%.pass: $(HANDOFF_DIR)/$(DESIGN).%.sdc $(HANDOFF_DIR)/$
 # even under -n.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_PARALLEL ?= 2
-SIGNOFF_CONFIGS = $(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG) $(R12_SIGNOFF_CONFIG) $(R13_SIGNOFF_CONFIG) \
-  $(R14_SIGNOFF_CONFIG) $(R15_SIGNOFF_CONFIG)
+SIGNOFF_CONFIGS = $(R16_SIGNOFF_CONFIG) $(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG) $(R12_SIGNOFF_CONFIG) \
+  $(R13_SIGNOFF_CONFIG) $(R14_SIGNOFF_CONFIG) $(R15_SIGNOFF_CONFIG)
 
 signoff:
 	$(MAKE) --no-print-directory -j2 final release-1.2
 	$(MAKE) --no-print-directory -j2 eco release-1.3
 	$(MAKE) --no-print-directory -j2 release-1.4 release-1.4-synth release-1.5
+	$(MAKE) --no-print-directory release-1.6
 	@mkdir -p $(REPORT_DIR)
 	@rm -f $(REPORT_DIR)/signoff.failed
 	$(MAKE) --no-print-directory -j$(SIGNOFF_PARALLEL) $(addprefix signoff-release/,$(SIGNOFF_CONFIGS))
 	$(MAKE) --no-print-directory -k reports eco-reports release-1.2-reports release-1.3-reports release-1.4-reports \
-	  release-1.5-reports handoff handoff-1.5 handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0
+	  release-1.5-reports release-1.6-reports handoff handoff-1.5 handoff-1.6 handoff-1.3 handoff-1.2 handoff-1.1 \
+	  handoff-1.0
 	@test ! -e $(REPORT_DIR)/signoff.failed || { echo "signoff run failed"; exit 1; }
+
+# Each configuration reads the grade of its own flow: release 1.6's derates
+# the 256x256 memory, the shared one the 256x128.
+signoff_grade = $(if $(filter $(R16_SIGNOFF_CONFIG),$(1)),$(R16_GRADE),$(QPX_GRADE))
 
 signoff-release/%: FORCE
 	@mkdir -p $(REPORT_DIR)
-	signoff run $* --release -j $(SIGNOFF_JOBS) > $(REPORT_DIR)/$(basename $(notdir $*)).log 2>&1 \
+	env QPX_GRADE=$(call signoff_grade,$*) \
+	  signoff run $* --release -j $(SIGNOFF_JOBS) > $(REPORT_DIR)/$(basename $(notdir $*)).log 2>&1 \
 	  || touch $(REPORT_DIR)/signoff.failed
 	@grep -E '^(PASS|FAIL)  |^SIGNOFF' $(REPORT_DIR)/$(basename $(notdir $*)).log \
 	  || { echo "no verdict in $(REPORT_DIR)/$(basename $(notdir $*)).log"; touch $(REPORT_DIR)/signoff.failed; }
