@@ -123,3 +123,24 @@ qpx_engine_r15,standard_cell_power_mw,38.1829
 qpx_engine_r15,synth_cells,47181
 qpx_engine_r15,timed_endpoints,70831
 qpx_engine_r15,wire_length_um,781794
+qpx_engine_r16,bench_alt_bank_rate_pct,100
+qpx_engine_r16,bench_full_end_ns,16796
+qpx_engine_r16,bench_full_start_ns,14695
+qpx_engine_r16,bench_idle_end_ns,18927
+qpx_engine_r16,bench_idle_start_ns,16828
+qpx_engine_r16,bench_latency_cycles,7
+qpx_engine_r16,bench_same_bank_burst,14
+qpx_engine_r16,cell_area_um2,11418.7
+qpx_engine_r16,core_area_um2,39436.1
+qpx_engine_r16,die_area_um2,40301.3
+qpx_engine_r16,excepted_endpoints,4720
+qpx_engine_r16,exceptions,18
+qpx_engine_r16,hold_slack_ns,0.008862
+qpx_engine_r16,max_delays_ns,1
+qpx_engine_r16,period_ns,1
+qpx_engine_r16,power_mw,97.5755
+qpx_engine_r16,setup_slack_ns,0.012059
+qpx_engine_r16,standard_cell_power_mw,38.9875
+qpx_engine_r16,synth_cells,46946
+qpx_engine_r16,timed_endpoints,70759
+qpx_engine_r16,wire_length_um,757958
