@@ -1047,3 +1047,56 @@ revised one.
      - Added. CI runs no floorplan check of release 1.6; its floorplan
        script checks outline, pins and memories on every run.
      - specification, *Release 1.6*
+   * - T1
+     - The clean ``make signoff`` of release 1.5 (run r35) has no exit code
+       and no total time, since its reports and views were still running
+       at the landing.
+     - moderate
+     - Release 1.6's clean run of ``make signoff`` with seven releases
+       records both (runs/release_1.6.rst, run r45).
+     - clean run, run r45
+   * - T2
+     - Release 1.5's layout has nine design-rule draws over 269 of 418
+       windows, and the stopping rule was not reached.
+     - moderate
+     - Release 1.5's draws went on with seeds 9 to 14, all passing, for 303
+       of 418 windows. Release 1.6's draws started from its first closed
+       layout, and seeds 1 to 14 pass and cover 277 windows with the
+       default draw. Neither reached the stopping rule (run r43,
+       ``runs/drc_coverage_1.5.txt`` and ``runs/drc_coverage_1.6.txt``).
+     - drc draws, run r43; open
+   * - T3
+     - The READ at d = 1 with different MTUs had no named test, only a
+       probe (Z7).
+     - moderate
+     - ``read_steps`` in ``pair_word/read_steps_test.patch`` counts that case
+       in each slice (1,232 READs with the IB step larger and 1,224 with it
+       smaller, in the simulator) and fails without it. It passes on
+       release 1.5's and 1.6's RTL in both simulators and fails on both
+       faults of run r37. It runs inside ``translate``, since sign-off's
+       bench takes twelve runs at most.
+     - ``make release-1.6-bench``, ``make release-1.6-t3-on-1.5``, run r44
+   * - T4
+     - One trunk via of release 1.5 lies 62 nm from a supply stripe on M7,
+       against 64 nm, and was listed with the pin tapers.
+     - moderate
+     - Not fixed. Release 1.6 has four trunk places below the rule, all
+       vias that the router tapered: two M6 to M7 vias of leaf nets 62 nm
+       from the M7 pads of supply via stacks (1.1 and 5.7 um from their
+       own pins), the root's via at the clock's block pin (58 nm against
+       64), and a gate output's M5 via 0.23 um from its cell pin (24 nm
+       against 48). The measure lists them as kinds of their own, beside
+       6,362 places on the pieces that the router tapers at pins. The
+       router's taper of the rule on vias near pins and near supply pads
+       is the cause. No router setting or rerouting of these nets was
+       tried in this release.
+     - ``make clock-spacing``, run r42; open
+   * - T5
+     - Release 1.5's worst setup paths are the ready inputs into the
+       output queues (+24.8 ps IB, +26.2 ps Ethernet).
+     - moderate
+     - Every port flop lies within 10 um of its edge (9.1 um at worst),
+       and the port-path report fails beyond that. The Ethernet ready
+       input is now the worst path, at +12.1 ps at sign-off, below the
+       plan's +15 ps; the queue's state logic, not the wire, sets it.
+     - port-path report, sign-off slack, run r42

@@ -12,6 +12,82 @@ the west and east edges beside it.
 Figures marked with a run come from the routed layout of that run, and the
 last section names the command that writes each of them.
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5's function in release 1.5's site with one
+``fakeram7_256x256`` memory per context bank, four in all, where release 1.5
+has eight ``fakeram_256x128``. The outline, the ports, every pin's shape
+and layer and the pin order are release 1.5's, and ``make handoff-1.6``
+compares its LEF abstract with release 1.5's pin by pin and checks the
+outline. Only the abstract's obstructions may differ, and they do not: the
+LEF of release 1.6 equals release 1.5's byte for byte (run r42), since the
+abstract obstructs M1 to M7 over the whole block. Everything below the
+abstract is new.
+
+For the chip's memory test, each slice now has two memories of 256 words of
+256 bits, each word the IB half of a pair in bits 127:0 and the RoCE half
+in bits 255:128. A memory test collar serves one macro, so the chip needs
+four collars for this block, not eight, each 256 bits wide. The memories
+stay black boxes for the block's DRC and LVS, as before.
+
+.. list-table:: Release 1.6 against release 1.5 at the chip's interface (run r42)
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5
+     - Release 1.6
+   * - Memories
+     - 8 x ``fakeram_256x128`` (16.72 x 84 um)
+     - 4 x ``fakeram7_256x256`` (33.25 x 84 um)
+   * - Memory power at full load, as the limits take it
+     - 8 x 5.9 mW = 47.2 mW
+     - 4 x 11.8 mW = 47.2 mW
+   * - ``clk_core``, ``clk_reg``, scan shift, port budgets
+     - 1 GHz, 100 MHz, 100 MHz; IB 470 ps, Ethernet 590 ps, register port and scan 4 ns
+     - the same
+   * - Clock insertion at SS, mean of the core's registers
+     - 272.8 ps
+     - 265.4 ps (skew 35.6 ps)
+   * - Clock insertion at FF, mean
+     - 178.6 ps
+     - 171.4 ps (skew 21.8 ps)
+   * - Memory clock pins against the flops' mean at SS
+     - within the 15 ps window
+     - +2.3 to +10.1 ps
+   * - Sign-off power at full load
+     - 108.14 mW (standard cells 38.183)
+     - 97.58 mW (standard cells 38.988, memories 58.59 as sign-off adds them; see below)
+   * - Idle power of the standard cells (project's report)
+     - 3.090 mW, 8.0% of full load
+     - 3.575 mW, 9.0% of full load
+   * - Static IR drop with ideal supplies on the M9 pins
+     - 0.88% on ``VDD``, 0.85% on ``VSS``
+     - 0.866% on the worse rail
+
+The memory power to budget is the limits' figure, 11.8 mW for each 256x256
+at full rate, 47.2 mW for the four, as for release 1.5's eight. Sign-off
+adds it to the access energy of the kit's view, which gives the 256x256
+the 256x128's energy an access, so its total of 97.58 mW holds 11.39 mW of
+view energy where release 1.5's 108.14 mW held 22.76 mW. That difference
+is no saving, and the chip's power budget takes the standard cells
+(38.988 mW) and the memories at 47.2 mW, with release 1.5's view energy if
+it budgets that too. The chip's grid may drop at most 2.13% of the supply
+up to the block's pins.
+
+The scan chains keep their ports, clocks, lengths and parities: chain 0
+holds 1,016 flops and does not invert, chains 1 to 14 hold 1,017 and invert,
+and chain 15 on ``clk_reg`` holds 600 and does not invert, 15,854 flops in
+all (run r42). Their order differs from release 1.5's, so the test program
+takes release 1.6's scan order from ``build/release_1.6/chains/``.
+
+The 138 spare groups of release 1.3 are placed again by the same plan, and
+none is used. Every kind lies within 18 um of every cell (run r42).
+
+The views of ``make handoff-1.6`` (GDS, LEF, Liberty at SS and FF, netlist,
+SPEF, SDC) are written from the 1 GHz constraints, each corner's timing
+view in a session of its own, and checked against the layout.
+
 Release 1.5
 -----------
 

@@ -2026,3 +2026,66 @@ RTL checks, its bench in the simulator and the word-map test, about 8
 minutes, to release 1.5's 46 minutes, within the limit of 60. CI runs no
 floorplan check of release 1.6; its floorplan script checks the outline,
 the pins against release 1.5's and the four memories on every run.
+
+Outcome
+~~~~~~~
+
+The facing plan went to detailed routing after both plans had been judged
+at placement and global routing (runs r39 and r40): the outward plan's
+write data missed by 136 ps at placement, around the far edge of each
+memory, and it had 15% more wire. The first attempt at the derivative's
+flow closed 1 GHz, so no second attempt was needed, but two faults had to
+be mended in its repair hook first (run r41): the port-flop strips, nested
+in their link regions, stopped release 1.3's spare stage, and hold cells
+on long scan links of the output queues broke the slew limit. The memory
+paths now have room (write data +35 ps at placement, against -33 ps in
+release 1.5's), and the worst path is the Ethernet ready input, whose
+state logic the strips did not shorten.
+
+Sign-off of release 1.6 against release 1.5 (runs r42 and r33):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5
+     - Release 1.6
+   * - Memories
+     - 8 x ``fakeram_256x128``
+     - 4 x ``fakeram7_256x256``
+   * - Setup at SS / TT / FF, functional (ps)
+     - +24.8 / +127.5 / +181.5
+     - +12.1 / +116.0 / +172.9
+   * - Hold at SS / TT / FF, functional (ps)
+     - +36.6 / +19.5 / +10.4
+     - +31.8 / +20.9 / +8.9
+   * - Standard-cell power at full load (goal 43.0 mW)
+     - 38.183 mW
+     - 38.988 mW
+   * - Idle power (project's report)
+     - 8.0%, with 99.0% of flops gated
+     - 9.0%, with 99.0% of flops gated
+   * - Vt mix (SLVT / LVT / RVT)
+     - 2.7% / 11.2% / 86.1%
+     - 8.3% / 16.8% / 74.9%
+   * - Hold buffers
+     - 1,466
+     - 1,009
+   * - Cell area (um2), wire (um)
+     - 11,435, 781,794
+     - 11,419, 757,958
+   * - Static IR drop, worse rail
+     - 0.88%
+     - 0.87%
+   * - Latency, alternating-bank rate, same-bank burst
+     - 7 cycles, 100%, 14
+     - 7 cycles, 100%, 14
+
+Against the plan: the standard cells burn 38.988 mW, within the estimate
+of 37 to 40 mW; idle power is 9.0%, near the estimate of 8%; the hold
+buffers fell to 1,009 where the plan expected release 1.5's count; SLVT
+rose to 8.3%, above the estimate of 3%, as repair closed the paths that
+the strips lengthened; and the IR drop is 0.87%, within the estimate. The
+Ethernet ready inputs end at +12.1 ps, below the plan's +15 ps (finding
+T5). The trunk vias that the router tapered were not fixed (finding T4):
+release 1.6 has four, where release 1.5 had one.

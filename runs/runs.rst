@@ -390,3 +390,93 @@ stage.
      - not run
      - not run
      - release_1.5.rst
+   * - r38
+     - working tree before 5ef9476, with its RTL; the target as in c0e2ee0
+     - release 1.6 trial: release 1.5's flow with the 256x256 memory, facing plan, detailed placement and global routing, ideal clocks
+     - +15.4
+     - 0
+     - +10.5 (FF)
+     - 0
+     - not routed
+     - 22,185 with macros
+     - release_1.6.rst
+   * - r39
+     - working tree before c0e2ee0 (``make release-1.6-plan-facing``)
+     - release 1.6 facing plan with the port strips, placement and global routing, before repair
+     - -53.0
+     - not reported
+     - +13.9 (FF)
+     - 0
+     - not routed
+     - 22,195 with macros
+     - release_1.6.rst
+   * - r40
+     - working tree before c0e2ee0 (``make release-1.6-plan-outward``)
+     - release 1.6 outward plan with the port strips, placement and global routing, before repair
+     - -136.0
+     - not reported
+     - +19.9 (FF)
+     - 0
+     - not routed
+     - 22,337 with macros
+     - release_1.6.rst
+   * - r41
+     - flow of c0e2ee0 without its third repair round and strip release
+     - release 1.6 first layout: spare stage stopped (DPL-0038); the repaired layout then failed sign-off's slew check on 38 pins
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - not reported
+     - release_1.6.rst
+   * - r42
+     - c0e2ee0, record of 962e896
+     - release 1.6 layout to GDS with spares, reports, hand-off views, record run (``--record``)
+     - +12.1
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 11,419
+     - release_1.6.rst
+   * - r43
+     - layouts of eff49f4 and c0e2ee0
+     - drc draws: release 1.5 seeds 9 to 14, release 1.6 seeds from 1
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - 11,435 and 11,419
+     - release_1.6.rst
+   * - r44
+     - 962e896
+     - step look-ahead test on releases 1.5 and 1.6 and its faults; word-map test and its faults
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - release_1.6.rst
+   * - r45
+     - 962e896, clean checkout
+     - ``make signoff``: seven releases to GDS, sign-off with --release two at a time, reports, spare reports, hand-off views
+     - +12.1
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 11,419
+     - release_1.6.rst
+   * - r46
+     - 962e896, clean checkout
+     - CI (``.ci/run``) with the release 1.6 steps
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 11,419
+     - release_1.6.rst

@@ -7,12 +7,12 @@ descriptors on valid/ready links from the IB side and the Ethernet side,
 swaps QP numbers, moves PSNs between the two sequence spaces, flags
 duplicates and out-of-sequence packets, maps ACK, NAK and RNR syndromes, and
 returns the rewritten descriptors on the matching links. A slice holds 512
-resident pairs in four `fakeram_256x128` memories and accepts one descriptor
-per cycle. A register port on its own clock installs, tears down and reads
+resident pairs in four `fakeram_256x128` memories (two `fakeram7_256x256` in
+release 1.6) and accepts one descriptor per cycle. A register port on its own clock installs, tears down and reads
 back pairs. The block is one flat hard macro on ASAP7, closed at 850 MHz at
 the ten-year grade, and at 1 GHz in its faster grade, release 1.5.
 
-The block has six releases. Release 1.0 is the first closure. Release 1.1
+The block has seven releases. Release 1.0 is the first closure. Release 1.1
 is release 1.0 with one ECO: reliable-connection opcode 0x15 is reserved, and
 a descriptor that carries it now takes the slow path, where release 1.0
 translated it (see [eco/op15_slow_path](eco/op15_slow_path/README.rst)).
@@ -31,12 +31,54 @@ release 1.4's function: a new synthesis and layout in release 1.4's
 outline, pins and ports, with two RTL changes for timing in
 [grade_1ghz](grade_1ghz/README.rst), the flow in `flow_1.5/` and
 constraints generated from the 850 MHz ones (specification, *Release 1.5*).
+Release 1.6 is the derivative of release 1.5 with one 256x256 memory per
+context bank, both halves of a pair in one word: release 1.5's function at
+1 GHz in release 1.5's outline, pins and ports, with four memories instead
+of eight, the memory patch in [pair_word](pair_word/README.rst) and the
+flow in `flow_1.6/` (specification, *Release 1.6*).
+
+<img src="runs/layout_1.6.png" alt="Routed block of release 1.6: the four 256x256 memories in blue, standard-cell density in grey, clock tree in red, spare cells in green" width="360">
 
 <img src="runs/layout_1.5.png" alt="Routed block of release 1.5: memories in blue, standard-cell density in grey, clock tree in red, spare cells in green" width="360">
 
 <img src="runs/layout_1.4.png" alt="Routed block of release 1.4: memories in blue, standard-cell density in grey, clock tree in red, spare cells in green, used spares in orange, the fix's new wires in purple" width="360"> <img src="runs/layout_1.4_fix.png" alt="The corner of release 1.4 around the register port: the fix's new wires in purple between spare groups 33, 34 and 43" width="360">
 
 ## Targets and results
+
+### Release 1.6, one 256x256 memory per bank
+
+The figures of release 1.6 come from its record run, `signoff run
+signoff/qpx_engine_r16.toml --record`, on the layout built at c0e2ee0 (run
+r42, record committed at 962e896), from the project's reports and hand-off
+views on that layout (run r42), from the tests of run r44 and from the
+design-rule draws (run r43). See [runs/release_1.6.rst](runs/release_1.6.rst).
+Release 1.5's figures are those of its records (runs r32, r33).
+
+Release 1.6 is signed off: its release run inside the clean `make signoff`
+of 962e896 ended in **SIGNOFF PASS**, 30 passed, with nothing open (lock 3
+of 3, frozen 4 of 4, goals 4 of 4, record 23 of 23, LVS 7 of 7, run r45).
+In the same run, on the same build, the configurations of releases 1.0 to
+1.4 gave SIGNOFF PASS with `--release` (29, 30, 30, 30 and 30 passed);
+release 1.5's was still running when this was written.
+
+| Target | Requirement | Release 1.6 | Release 1.5 | Source |
+|---|---|---|---|---|
+| Memories | one `fakeram7_256x256` per context bank, both halves of a pair in one word | 4 memories; IB half in bits 127:0, RoCE half in bits 255:128; the word-map test fails on swapped halves and on a moved bit | 8 x `fakeram_256x128` | RTL patch, word-map test (run r44) |
+| Core clock | 1 GHz (1.000 ns) at SS 0.63 V 100 C, hold also at FF | setup +12.1 ps at SS, +116.0 at TT, +172.9 at FF; hold +8.9 ps at FF, +31.8 at SS | setup +24.8 ps; hold +10.4 ps at FF | record run r42 |
+| Modes | functional, and scan shift at 100 MHz | shift setup +745.2 ps, shift hold +9.3 ps at FF | +701.6, +10.4 | run r42 |
+| Port budgets | IB 470 ps, Ethernet 590 ps, register port and scan 4 ns | met; worst path `eth_tx0_ready` +12.1 ps; every port flop within 10 um of its edge (9.1 um at worst) | +24.8 ps (IB input) | sign-off, port-path report |
+| Function, latency, throughput | release 1.5's; at most 8 cycles; one descriptor per cycle per slice | the locked testbench with release 1.1's and 1.4's patches and the step look-ahead test passes in both simulators; 7 cycles; 100%; same-bank burst 14 | 7 cycles, 100%, 14 | sign-off bench, coverage, mutants, gatesim; simulator bench |
+| Outline, pins, abstract | release 1.5's | outline, ports, pins and pin order of release 1.5 (frozen check); LEF equal to release 1.5's | those of release 1.4 | record run, `make handoff-1.6` |
+| Standard-cell power at full load | at most 43.0 mW | 38.988 mW | 38.183 mW | record run |
+| Memory power | 11.8 mW per 256x256 | 47.2 mW as the limits take them; sign-off's `power_mw` 97.58 mW holds 11.39 mW of the kit view's access energy (22.76 mW in release 1.5's 108.14), which is no saving | 47.2 mW | record run |
+| Vt mix | SLVT at most 32% | 8.3% SLVT, 16.8% LVT | 2.7%, 11.2% | Vt mix report |
+| Idle power | at most 15% of full load, 90% of flops gated | 9.0%, 99.0% of 15,854 flops gated | 8.0%, 99.0% | idle-power report |
+| Static IR drop | 3% per rail, memories at 11.8 mW | 0.866% on the worse rail | 0.88% | record run |
+| Clock tree | trunk on M5 to M7; four memory clock pins | 717 of 717 trunk nets on M5 to M7; latency 269.5 ps and skew 35.1 ps at SS; memory clock pins 2.3 to 10.1 ps after the flops' mean | 596 of 596; 272.8 ps, 31.3 ps | clock-layer and clock-tree reports |
+| Hold buffers | plan: at most 2,196 | 1,009 | 1,466 | power-groups report |
+| Spares | release 1.3's plan, R = 18 um | 138 groups; every kind within R | every kind within R | spare report |
+| Clock tree's spacing rule | no trunk place below it (finding T4) | **not met**: 4 tapered trunk vias below it, listed, beside 6,362 places on pieces tapered at pins | 1 trunk via | clock-spacing report |
+| DRC, LVS | no violation beyond a stock block's; draws to the stopping rule | 0 router and 0 DRC violations; LVS clean; 15 draws pass and cover 277 of 418 windows; stopping rule not reached | 0 and 0 | record run, drc draws |
 
 ### Release 1.5, the 1 GHz grade
 
@@ -134,6 +176,7 @@ configuration and its record.
 | 1.3 | acad1fe, with the layout of c1a1f34 | `signoff/qpx_engine_r13.toml` | `build/release_1.3/final/` | `make handoff-1.3` | [runs/release_1.3.rst](runs/release_1.3.rst) |
 | 1.4 | 2e5374b, with the layout of 426e66c | `signoff/qpx_engine_r14.toml` | `build/release_1.4/final/` | `make handoff` | [runs/release_1.4.rst](runs/release_1.4.rst) |
 | 1.5 | d8b7c15, with the layout of eff49f4 | `signoff/qpx_engine_r15.toml` | `build/release_1.5/final/` | `make handoff-1.5` | [runs/release_1.5.rst](runs/release_1.5.rst) |
+| 1.6 | 962e896, with the layout of c0e2ee0 | `signoff/qpx_engine_r16.toml` | `build/release_1.6/final/` | `make handoff-1.6` | [runs/release_1.6.rst](runs/release_1.6.rst) |
 
 Releases 1.0 to 1.4 stay buildable. Their RTL, testbench, constraints and
 flow scripts are frozen. `make signoff` from a clean checkout of d8b7c15
@@ -172,11 +215,15 @@ the patched RTL, and sign-off of the patched RTL and testbench. For release
 1.5 it checks that the committed 1 GHz constraints equal their generation,
 runs sign-off of the patched RTL and testbench (lock, design, testbench,
 coverage, mutants) and runs every test of the patched testbench in the
-simulator. It ends with a line `N passed, N failed`. From a clean checkout
-of d8b7c15 with an empty home folder and only `PATH` and `FLOW_HOME` set,
-`.ci/run` took 2,756 s, about 46 minutes (16 passed, 0 failed), at a lower
-priority while `make signoff` ran beside it (run r36). That is within the
-50 minutes allowed for CI with release 1.5.
+simulator. For release 1.6 it runs sign-off of the patched RTL and
+testbench (lock, design, testbench, coverage, mutants), every test of the
+patched testbench in the simulator, and the memory wrapper's word-map test
+in both simulators. It ends with a line `N passed, N failed`. From a clean checkout
+of 962e896 with an empty home folder and only `PATH` and `FLOW_HOME` set,
+`.ci/run` took 3,203 s, about 53 minutes (19 passed, 0 failed), at a lower
+priority while the clean `make signoff` and two design-rule draws ran beside
+it (run r46). That is within the 60 minutes allowed for CI with release
+1.6.
 
 | Target | What it does |
 |---|---|
@@ -192,10 +239,13 @@ priority while `make signoff` ran beside it (run r36). That is within the
 | `make release-1.5-place`, `make release-1.5`, `make release-1.5-equivalence`, `make release-1.5-rtl`, `make release-1.5-bench`, `make release-1.5-reports` | the grade's placement with its timing reports; its layout to GDS with the spare stage under `build/release_1.5/`; the proofs of its netlists against the patched RTL; sign-off of the patched RTL and testbench; every run of the patched testbench in the simulator; and the reports, chain trace, spare report, clock spacing and unit slack on it |
 | `make rehearsal` | the metal-only fix rehearsed on a copy of release 1.3 under `build/release_1.3/rehearsal/`, and sign-off's logic and timing checks on it |
 | `make handoff-1.5` | the views of release 1.5 under `build/handoff_1.5/`, checked against its layout, with its LEF compared with release 1.4's |
+| `make release-1.6-trial`, `make release-1.6-plan-facing`, `make release-1.6-plan-outward` | release 1.5's flow with the new memory, placed and globally routed under `build/release_1.6/trial/`; each memory plan of the derivative's flow through global routing with unit and port-path slack |
+| `make release-1.6`, `make release-1.6-place`, `make release-1.6-equivalence`, `make release-1.6-rtl`, `make release-1.6-bench`, `make release-1.6-word-map`, `make release-1.6-t3-on-1.5`, `make release-1.6-reports` | the derivative's layout to GDS with the spare stage under `build/release_1.6/`; its placement; the proofs of its netlists; sign-off of the patched RTL and testbench; every run of the patched testbench in the simulator; the wrapper's word-map test in both simulators; the step look-ahead test on release 1.5's RTL; and the reports, chain trace, spare report, clock spacing, unit and port-path slack on it |
+| `make handoff-1.6` | the views of release 1.6 under `build/handoff_1.6/`, checked against its layout, with its LEF's pins and outline compared with release 1.5's |
 | `make handoff`, `make handoff-1.3`, `make handoff-1.2`, `make handoff-1.1`, `make handoff-1.0` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of release 1.4 under `build/handoff/` (its LEF compared with release 1.3's), of release 1.3 under `build/handoff_1.3/`, of release 1.2 under `build/handoff_1.2/`, of release 1.1 under `build/handoff_1.1/` or of release 1.0 under `build/handoff_1.0/`, each checked against its layout |
-| `make signoff` | releases 1.0 and 1.2 built side by side, then 1.1 on 1.0 and 1.3 on 1.2, then 1.4 on 1.3 beside 1.5, the sign-off command with `--release` on the six configurations three at a time, the reports and spare reports on the layouts and the views of all six |
+| `make signoff` | releases 1.0 and 1.2 built side by side, then 1.1 on 1.0 and 1.3 on 1.2, then 1.4 on 1.3 beside 1.5, then 1.6, the sign-off command with `--release` on the seven configurations two at a time, each with the grade of its own flow, the reports and spare reports on the layouts and the views of all seven |
 | `make model` | the protocol and pipeline model checks (outside CI; needs Debian's `rumur`) |
-| `make picture`, `make picture-1.2`, `make picture-1.3`, `make picture-1.4`, `make picture-1.5` | the layout pictures of release 1.0, of release 1.2, of release 1.3, of release 1.4 with the fix's corner, and of release 1.5 (above), in `runs/` |
+| `make picture`, `make picture-1.2`, `make picture-1.3`, `make picture-1.4`, `make picture-1.5`, `make picture-1.6` | the layout pictures of release 1.0, of release 1.2, of release 1.3, of release 1.4 with the fix's corner, of release 1.5 and of release 1.6 (above), in `runs/` |
 
 Needed tools: OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`,
 OpenROAD, Yosys, Verilator, KLayout, Python 3, GNU patch, the installed sign-off command
@@ -209,7 +259,7 @@ step. `build/` may be a link to a cache folder.
 | Folder | Content |
 |---|---|
 | `rtl/` | the SystemVerilog RTL, one module per file |
-| `sim/` | the project's own models of the memory and the clock-gate cell |
+| `sim/` | the project's own models of the two memories and the clock-gate cell |
 | `tb/` | the reference model, the self-checking testbench and the four-state reset bench |
 | `model/` | Murphi models of the transport protocol and the slice pipeline |
 | `constraints/` | the SDC of each mode, at 850 MHz and, generated, at 1 GHz |
@@ -218,11 +268,13 @@ step. `build/` may be a link to a cache folder.
 | `flow_1.3/` | the spares stage of release 1.3 on release 1.2's routed database, its make rules, and the rehearsal's edit and held-wire routing |
 | `flow_1.4/` | the fix of release 1.4 on release 1.3's routed layout and its make rules |
 | `flow_1.5/` | the 1 GHz grade's configuration, which includes release 1.2's, its floorplan in release 1.4's outline, the trial's configuration and the make rules |
+| `flow_1.6/` | the derivative's configuration, which includes release 1.5's, its floorplan with the two memory plans and release 1.5's pins, its memory grid, the port-flop strips, the repair hook and the make rules |
+| `pair_word/` | release 1.6's memory patch, the testbench patch with the step look-ahead test, and the wrapper's word-map test |
 | `grade_1ghz/` | the RTL patches of the 1 GHz grade, each with the report that called for it |
 | `scripts/` | the grade generator, the flow checks, the report scripts, the ECOs' netlist and window comparisons, and the held-wire routing tools of a metal-only fix |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `eco/` | the function changes after release 1.0: release 1.1's and release 1.4's RTL and testbench patches, and release 1.1's script on the routed database |
-| `signoff/` | the sign-off configurations of the six releases and of the rehearsal, the settings they share, the locked limits and the open items |
+| `signoff/` | the sign-off configurations of the seven releases and of the rehearsal, the settings they share, the locked limits and the open items |
 | `doc/` | specification, interface, integration notes, design review, model checking |
 | `runs/` | the run table, the run records, the sign-off figures and the layout pictures |
 
@@ -257,13 +309,52 @@ to leave the shift constraints unchanged is not met in one respect: their
 two crossing bounds of one core period become 1.000 ns, since the grade's
 locked limits bound every `set_max_delay` to 1.000 ns.
 
+Release 1.6 changes the RTL only by its memory patch in `pair_word`, on
+top of release 1.5's patches, and its testbench by the step look-ahead test
+of finding T3, which runs inside the `translate` run because sign-off's
+bench takes twelve runs at most. Its constraints are release 1.5's. Sign-off
+of release 1.6 reads the grade of the derivative's flow, which derates the
+256x256 as the macro with a typical view only; `make signoff` passes it as
+`QPX_GRADE`, and a sign-off run of release 1.6 by hand needs the same
+(`QPX_GRADE=build/release_1.6/grade/qpx_engine.grade.tcl`).
+
 Open items and known limits:
 
-- Release 1.5: no test is named for a READ at d = 1 between halves of
-  different MTUs, the case that the step look-ahead serves. A probe found
-  that the `translate` run reaches it 884 times in each slice, and two
-  faults put into the new logic fail `translate` and `hazard` (design
-  review, Z7, run r37). The probe is not part of the testbench.
+- Release 1.6's clock tree has four trunk vias below its spacing rule,
+  which the router tapered: two M6 to M7 vias of leaf nets 62 nm from the
+  M7 pads of supply via stacks, the root's via at the clock's block pin and
+  a gate output's M5 via 0.23 um from its pin. Finding T4 asked for none;
+  it is not met. `make clock-spacing` lists them as kinds of their own with
+  their reason, beside 6,362 places on pieces tapered at pins, and fails on
+  any other (design review, T4).
+- Release 1.6's Ethernet ready inputs end at +12.1 ps at sign-off, below
+  the plan's mark of +15 ps and release 1.5's +26.2 ps; they meet timing.
+  The port-flop strips keep every port flop within 10 um of its edge, but
+  the queue's state logic sets these paths (design review, T5).
+- Release 1.6's memory model enrolls each half of its word in the
+  testbench's clock-edge table, so the locked testbench's count of four
+  memories a slice and its edge totals no longer tell the macros apart; the
+  totals are twice the real clock pins' edges. No test asserts that the two
+  entries of one macro count the same edges.
+- The step look-ahead test does not cover a register command one admission
+  ahead of a READ, and the swap of the two forwarded steps is not visible
+  at any output. The word-map test runs on the RTL only, with `scan_en`
+  low.
+- Sign-off's `power_mw` of release 1.6 (97.58 mW) holds the access energy
+  of the kit's memory view on top of the limits' 11.8 mW a memory. The view
+  gives the 256x256 the 256x128's energy an access, so that part is 11.39 mW
+  against release 1.5's 22.76 mW; the difference is no saving, and the
+  comparable figures are the standard cells and 47.2 mW of memories.
+- Release 1.6's layout has fifteen design-rule draws, the default one and
+  seeds 1 to 14, all passing, which cover 277 of its 418 windows
+  ([runs/drc_coverage_1.6.txt](runs/drc_coverage_1.6.txt), run r43). The
+  stopping rule of five draws in a row without a new window was not
+  reached; each draw still added three or more windows.
+
+- Release 1.5's own testbench has no test named for a READ at d = 1
+  between halves of different MTUs. Release 1.6's test `read_steps` covers
+  it and passes on release 1.5's RTL (`make release-1.6-t3-on-1.5`), but
+  release 1.5's sign-off configuration runs release 1.5's testbench.
 - Release 1.5's clock-tree spacing: 5,576 places of its tree lie below the
   non-default rule, every one on a piece that the router tapers to the
   default spacing where it reaches a cell pin, but one trunk via that the
@@ -300,12 +391,12 @@ Open items and known limits:
   1.4 the 9 windows that hold a changed shape are each drawn at least once (run
   r27); the rest of the die is release 1.3's. Release 1.1 has 33 draws
   covering 345 windows ([runs/drc_coverage_1.1.txt](runs/drc_coverage_1.1.txt)).
-- Release 1.5's layout has nine design-rule draws, the default one and
-  seeds 1 to 8, all passing, which cover 269 of its 418 windows
-  ([runs/drc_coverage_1.5.txt](runs/drc_coverage_1.5.txt), run r34). The
-  stopping rule of five draws in a row without a new window was not
-  reached: the eighth seed still added 8 windows. The session's time and
-  memory went first to the clean run of `make signoff` and CI.
+- Release 1.5's layout has fifteen design-rule draws, the default one and
+  seeds 1 to 14, all passing, which cover 303 of its 418 windows
+  ([runs/drc_coverage_1.5.txt](runs/drc_coverage_1.5.txt), runs r34 and
+  r43). The stopping rule of five draws in a row without a new window was
+  not reached: seed 13 added one window and seed 14 seven. Release 1.6's
+  draws took the threads first (finding T2).
 - Release 1.2's layout keeps only the default draw of 84 windows (finding
   U1, [runs/drc_coverage_1.2.txt](runs/drc_coverage_1.2.txt)). Release 1.3 has the same base layers with the spares added, so its
   draws cover the same base.
