@@ -1061,7 +1061,7 @@ revised one.
      - moderate
      - Release 1.5's draws went on with seeds 9 to 14, all passing, for 303
        of 418 windows. Release 1.6's draws started from its first closed
-       layout, and seeds 1 to 14 pass and cover 277 windows with the
+       layout, and seeds 1 to 16 pass and cover 283 windows with the
        default draw. Neither reached the stopping rule (run r43,
        ``runs/drc_coverage_1.5.txt`` and ``runs/drc_coverage_1.6.txt``).
      - drc draws, run r43; open

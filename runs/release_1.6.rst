@@ -336,7 +336,7 @@ threads each, from the first layout that looked closed:
     signoff run signoff/qpx_engine_r16.toml --only drc --seed N -j 2 --out /var/cache/qpx/drc16/seedN
 
 Every draw passed, in 1,558 to 1,858 s. With the record run's default draw,
-seeds 1 to 14 cover 277 of the 418 windows (``runs/drc_coverage_1.6.txt``):
+seeds 1 to 16 cover 283 of the 418 windows (``runs/drc_coverage_1.6.txt``):
 
 .. code-block:: none
 
@@ -355,12 +355,15 @@ seeds 1 to 14 cover 277 of the 418 windows (``runs/drc_coverage_1.6.txt``):
     draw seed12: 84 windows, 3 new, 270 so far
     draw seed13: 84 windows, 3 new, 273 so far
     draw seed14: 84 windows, 4 new, 277 so far
-    277 of 418 windows drawn, 141 not drawn
+    draw seed15: 84 windows, 5 new, 282 so far
+    draw seed16: 84 windows, 1 new, 283 so far
+    283 of 418 windows drawn, 135 not drawn
 
 The stopping rule of five draws in a row without a new window was not
-reached: each draw still added three or more windows. Seeds 5 and 6 first
+reached: seed 16 added one window, and each draw before it three or more.
+Seeds 5 and 6 first
 failed when the disk filled, and the later seeds of that attempt exited at
-once; all were drawn again. Seeds 15 and 16 were running at the landing
+once; all were drawn again. Seeds from 17 on were running at the landing
 and are not counted.
 
 Release 1.5's draws went on with seeds 9 to 14 beside them, at two
@@ -491,14 +494,15 @@ The sign-off runs with ``--release``, two at a time:
     SIGNOFF PASS qpx_engine_r12: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS qpx_engine_r13: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS qpx_engine_r14: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS qpx_engine_r15: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS qpx_engine_r16: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Release 1.6's run passed the record (23 of 23) against the figures of run
 r42.
 
-At 02:20, release 1.5's sign-off run, the last, and then the reports and
-hand-off views of the seven releases were still running; a later record
-gives the target's exit code and total time.
+The builds took from 23:37:53 to 23:51 and the sign-off runs until 02:31.
+The reports and hand-off views of the seven releases followed. At 02:48
+they had passed for releases 1.0 and 1.1 and were running on release 1.2's.
 
 A first clean run, started at 23:18:50 with CI beside it, ended when the
 disk filled at about 23:30, during its first two sign-off runs: the

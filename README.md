@@ -58,8 +58,7 @@ Release 1.6 is signed off: its release run inside the clean `make signoff`
 of 962e896 ended in **SIGNOFF PASS**, 30 passed, with nothing open (lock 3
 of 3, frozen 4 of 4, goals 4 of 4, record 23 of 23, LVS 7 of 7, run r45).
 In the same run, on the same build, the configurations of releases 1.0 to
-1.4 gave SIGNOFF PASS with `--release` (29, 30, 30, 30 and 30 passed);
-release 1.5's was still running when this was written.
+1.5 gave SIGNOFF PASS with `--release` (29, 30, 30, 30, 30 and 30 passed).
 
 | Target | Requirement | Release 1.6 | Release 1.5 | Source |
 |---|---|---|---|---|
@@ -78,7 +77,7 @@ release 1.5's was still running when this was written.
 | Hold buffers | plan: at most 2,196 | 1,009 | 1,466 | power-groups report |
 | Spares | release 1.3's plan, R = 18 um | 138 groups; every kind within R | every kind within R | spare report |
 | Clock tree's spacing rule | no trunk place below it (finding T4) | **not met**: 4 tapered trunk vias below it, listed, beside 6,362 places on pieces tapered at pins | 1 trunk via | clock-spacing report |
-| DRC, LVS | no violation beyond a stock block's; draws to the stopping rule | 0 router and 0 DRC violations; LVS clean; 15 draws pass and cover 277 of 418 windows; stopping rule not reached | 0 and 0 | record run, drc draws |
+| DRC, LVS | no violation beyond a stock block's; draws to the stopping rule | 0 router and 0 DRC violations; LVS clean; 17 draws pass and cover 283 of 418 windows; stopping rule not reached | 0 and 0 | record run, drc draws |
 
 ### Release 1.5, the 1 GHz grade
 
@@ -178,20 +177,19 @@ configuration and its record.
 | 1.5 | d8b7c15, with the layout of eff49f4 | `signoff/qpx_engine_r15.toml` | `build/release_1.5/final/` | `make handoff-1.5` | [runs/release_1.5.rst](runs/release_1.5.rst) |
 | 1.6 | 962e896, with the layout of c0e2ee0 | `signoff/qpx_engine_r16.toml` | `build/release_1.6/final/` | `make handoff-1.6` | [runs/release_1.6.rst](runs/release_1.6.rst) |
 
-Releases 1.0 to 1.4 stay buildable. Their RTL, testbench, constraints and
-flow scripts are frozen. `make signoff` from a clean checkout of d8b7c15
-with an empty build folder (run r35) rebuilt all six layouts to the DEF and
-netlist checksums of runs r15, r17, r19, r26 and r32 (1.0: 3141589d and
-f3d4afa4; 1.1: 1a7c4e92 and 7bf18445; 1.2: fca8a084 and 52e618e2; 1.3:
-2bb63b78 and 623cfaa8; 1.4: 6ad5b989 and c4849c36; 1.5: bd376a06 and
-42ac4a32), and gave SIGNOFF PASS with `--release` on all six
-configurations, the lock check included. The builds and the six sign-off
-runs took from 15:28 to 17:30 (about 2 h); the reports and hand-off views of
-the six releases that follow in the same target were still running when
-this was written, at 18:25, with no failed report so far (they had reached
-release 1.5's idle-power report), so the target's exit code and total time
-were not recorded. Release 1.5's reports and views passed on the working
-build (runs r32 and `make handoff-1.5`).
+Releases 1.0 to 1.5 stay buildable. Their RTL, testbench, constraints and
+flow scripts are frozen. `make signoff` from a clean checkout of 962e896
+with an empty build folder (run r45) rebuilt all seven layouts to the DEF
+and netlist checksums of their records (1.0: 3141589d and f3d4afa4; 1.1:
+1a7c4e92 and 7bf18445; 1.2: fca8a084 and 52e618e2; 1.3: 2bb63b78 and
+623cfaa8; 1.4: 6ad5b989 and c4849c36; 1.5: bd376a06 and 42ac4a32; 1.6:
+377c20d9 and 9914f236), and gave SIGNOFF PASS with `--release` on all seven
+configurations, the lock check included (29, 30, 30, 30, 30, 30 and 30
+passed). The builds took from 23:37 to 23:51 and the seven sign-off
+runs until 02:31. The reports and hand-off views of the seven releases
+followed in the same target; at 02:48 they had passed for releases 1.0 and
+1.1 and were running on release 1.2's, so the target's exit code and total
+time are not recorded here (runs/release_1.6.rst, run r45).
 
 ## Using the repository
 
@@ -345,11 +343,12 @@ Open items and known limits:
   gives the 256x256 the 256x128's energy an access, so that part is 11.39 mW
   against release 1.5's 22.76 mW; the difference is no saving, and the
   comparable figures are the standard cells and 47.2 mW of memories.
-- Release 1.6's layout has fifteen design-rule draws, the default one and
-  seeds 1 to 14, all passing, which cover 277 of its 418 windows
+- Release 1.6's layout has seventeen design-rule draws, the default one
+  and seeds 1 to 16, all passing, which cover 283 of its 418 windows
   ([runs/drc_coverage_1.6.txt](runs/drc_coverage_1.6.txt), run r43). The
   stopping rule of five draws in a row without a new window was not
-  reached; each draw still added three or more windows.
+  reached; the last draw added one window, and those before it three or
+  more.
 
 - Release 1.5's own testbench has no test named for a READ at d = 1
   between halves of different MTUs. Release 1.6's test `read_steps` covers
