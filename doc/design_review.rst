@@ -1052,16 +1052,20 @@ revised one.
        and no total time, since its reports and views were still running
        at the landing.
      - moderate
-     - Release 1.6's clean run of ``make signoff`` with seven releases
-       records both (runs/release_1.6.rst, run r45).
-     - clean run, run r45
+     - Not met again. Release 1.6's clean run of ``make signoff`` rebuilt
+       the seven layouts to their checksums and gave seven SIGNOFF PASS,
+       but its reports and views were still running at the landing (on
+       release 1.4's), so its exit code and total time are not recorded.
+       The target needs about 4 h 30 min, and it started only after the
+       layout and record run.
+     - clean run, run r45; open
    * - T2
      - Release 1.5's layout has nine design-rule draws over 269 of 418
        windows, and the stopping rule was not reached.
      - moderate
      - Release 1.5's draws went on with seeds 9 to 14, all passing, for 303
        of 418 windows. Release 1.6's draws started from its first closed
-       layout, and seeds 1 to 16 pass and cover 283 windows with the
+       layout, and seeds 1 to 18 pass and cover 296 windows with the
        default draw. Neither reached the stopping rule (run r43,
        ``runs/drc_coverage_1.5.txt`` and ``runs/drc_coverage_1.6.txt``).
      - drc draws, run r43; open

@@ -336,7 +336,7 @@ threads each, from the first layout that looked closed:
     signoff run signoff/qpx_engine_r16.toml --only drc --seed N -j 2 --out /var/cache/qpx/drc16/seedN
 
 Every draw passed, in 1,558 to 1,858 s. With the record run's default draw,
-seeds 1 to 16 cover 283 of the 418 windows (``runs/drc_coverage_1.6.txt``):
+seeds 1 to 18 cover 296 of the 418 windows (``runs/drc_coverage_1.6.txt``):
 
 .. code-block:: none
 
@@ -357,13 +357,15 @@ seeds 1 to 16 cover 283 of the 418 windows (``runs/drc_coverage_1.6.txt``):
     draw seed14: 84 windows, 4 new, 277 so far
     draw seed15: 84 windows, 5 new, 282 so far
     draw seed16: 84 windows, 1 new, 283 so far
-    283 of 418 windows drawn, 135 not drawn
+    draw seed17: 84 windows, 8 new, 291 so far
+    draw seed18: 84 windows, 5 new, 296 so far
+    296 of 418 windows drawn, 122 not drawn
 
 The stopping rule of five draws in a row without a new window was not
-reached: seed 16 added one window, and each draw before it three or more.
+reached: seed 16 added one window, and seeds 17 and 18 eight and five.
 Seeds 5 and 6 first
 failed when the disk filled, and the later seeds of that attempt exited at
-once; all were drawn again. Seeds from 17 on were running at the landing
+once; all were drawn again. Seeds from 19 on were running at the landing
 and are not counted.
 
 Release 1.5's draws went on with seeds 9 to 14 beside them, at two
@@ -501,8 +503,17 @@ Release 1.6's run passed the record (23 of 23) against the figures of run
 r42.
 
 The builds took from 23:37:53 to 23:51 and the sign-off runs until 02:31.
-The reports and hand-off views of the seven releases followed. At 02:48
-they had passed for releases 1.0 and 1.1 and were running on release 1.2's.
+The reports and hand-off views of the seven releases followed, one after
+another. At 03:19, when the release landed, they had passed for releases
+1.0 to 1.3, with no failed line in the log, and were running on release
+1.4's; release 1.5's and 1.6's reports and the seven releases' hand-off
+views had not run yet. The target's exit code and total time are
+therefore not recorded, and finding T1 is not met. Release 1.6's reports
+and hand-off views passed on the working build (run r42). The seven
+sign-off runs took 2 h 40 min two at a time, and the reports about 50
+minutes for four releases, so the whole target needs about 4 h 30 min on
+this machine; it was started 5 h 40 min into the session, after the
+layout and the record run.
 
 A first clean run, started at 23:18:50 with CI beside it, ended when the
 disk filled at about 23:30, during its first two sign-off runs: the

@@ -77,7 +77,7 @@ In the same run, on the same build, the configurations of releases 1.0 to
 | Hold buffers | plan: at most 2,196 | 1,009 | 1,466 | power-groups report |
 | Spares | release 1.3's plan, R = 18 um | 138 groups; every kind within R | every kind within R | spare report |
 | Clock tree's spacing rule | no trunk place below it (finding T4) | **not met**: 4 tapered trunk vias below it, listed, beside 6,362 places on pieces tapered at pins | 1 trunk via | clock-spacing report |
-| DRC, LVS | no violation beyond a stock block's; draws to the stopping rule | 0 router and 0 DRC violations; LVS clean; 17 draws pass and cover 283 of 418 windows; stopping rule not reached | 0 and 0 | record run, drc draws |
+| DRC, LVS | no violation beyond a stock block's; draws to the stopping rule | 0 router and 0 DRC violations; LVS clean; 19 draws pass and cover 296 of 418 windows; stopping rule not reached | 0 and 0 | record run, drc draws |
 
 ### Release 1.5, the 1 GHz grade
 
@@ -187,9 +187,10 @@ and netlist checksums of their records (1.0: 3141589d and f3d4afa4; 1.1:
 configurations, the lock check included (29, 30, 30, 30, 30, 30 and 30
 passed). The builds took from 23:37 to 23:51 and the seven sign-off
 runs until 02:31. The reports and hand-off views of the seven releases
-followed in the same target; at 02:48 they had passed for releases 1.0 and
-1.1 and were running on release 1.2's, so the target's exit code and total
-time are not recorded here (runs/release_1.6.rst, run r45).
+followed in the same target; at 03:19, when this release landed, they had
+passed for releases 1.0 to 1.3 with no failed check and were running on
+release 1.4's, so the target's exit code and total time are not recorded
+(finding T1 is not met; runs/release_1.6.rst, run r45).
 
 ## Using the repository
 
@@ -318,6 +319,11 @@ of release 1.6 reads the grade of the derivative's flow, which derates the
 
 Open items and known limits:
 
+- The clean `make signoff` of 962e896 (run r45) has no exit code and no
+  total time: its seven layouts matched their checksums and its seven
+  sign-off runs passed, but its reports and hand-off views were still
+  running at the landing (finding T1, not met). The whole target needs
+  about 4 h 30 min on this machine.
 - Release 1.6's clock tree has four trunk vias below its spacing rule,
   which the router tapered: two M6 to M7 vias of leaf nets 62 nm from the
   M7 pads of supply via stacks, the root's via at the clock's block pin and
@@ -343,12 +349,11 @@ Open items and known limits:
   gives the 256x256 the 256x128's energy an access, so that part is 11.39 mW
   against release 1.5's 22.76 mW; the difference is no saving, and the
   comparable figures are the standard cells and 47.2 mW of memories.
-- Release 1.6's layout has seventeen design-rule draws, the default one
-  and seeds 1 to 16, all passing, which cover 283 of its 418 windows
+- Release 1.6's layout has nineteen design-rule draws, the default one
+  and seeds 1 to 18, all passing, which cover 296 of its 418 windows
   ([runs/drc_coverage_1.6.txt](runs/drc_coverage_1.6.txt), run r43). The
   stopping rule of five draws in a row without a new window was not
-  reached; the last draw added one window, and those before it three or
-  more.
+  reached; every draw but one still added windows (seed 18 five).
 
 - Release 1.5's own testbench has no test named for a READ at d = 1
   between halves of different MTUs. Release 1.6's test `read_steps` covers
