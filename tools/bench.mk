@@ -5,6 +5,7 @@
 #   make -f tools/bench.mk bench-verilator  every run in Verilator
 #   make -f tools/bench.mk bench-model      the reference model's own checks
 #   make -f tools/bench.mk bench-poppy-hazard   one run (likewise bench-verilator-NAME)
+#   make -f tools/bench.mk bench-poppy-hazard BENCH_FAIL_MESSAGE=TEXT   one run that must fail with TEXT
 #   make -f tools/bench.mk xcheck           control outputs after a four-state start in Poppy
 #   make -f tools/bench.mk word-map WORD_MAP_RTL=DIR   release 1.6's memory wrapper in both simulators
 
@@ -67,6 +68,24 @@ define bench_verdict
 	fi
 endef
 
+# A run given BENCH_FAIL_MESSAGE passes only when the bench fails: its output
+# holds the message and ends with the bench's FAIL line. The message is read
+# from the environment, where quotes in it are safe.
+BENCH_FAIL_MESSAGE ?=
+export BENCH_FAIL_MESSAGE
+
+define bench_failed
+	@secs=$$(cat $1.time); \
+	last=$$(grep -v '^- ' $1 | tail -n 1); \
+	if grep -qF -- "$$BENCH_FAIL_MESSAGE" $1 && [ "$${last#$3 }" != "$$last" ]; then \
+	  echo "PASS $2 failed as expected ($$secs s): $$BENCH_FAIL_MESSAGE"; \
+	else \
+	  echo "FAIL $2 ($$secs s) did not fail with: $$BENCH_FAIL_MESSAGE (see $1)"; exit 1; \
+	fi
+endef
+
+bench_check = $(if $(BENCH_FAIL_MESSAGE),$(call bench_failed,$1,$2,BENCH FAIL),$(call bench_verdict,$1,$2,BENCH PASS))
+
 define bench_timed
 	@start=$$(date +%s.%N); $1 > $2 2>&1; echo $$? > $2.rc; \
 	end=$$(date +%s.%N); awk -v s=$$start -v e=$$end 'BEGIN { printf "%.1f\n", e - s }' > $2.time
@@ -92,7 +111,7 @@ bench-poppy-%: $(BENCH_BUILD)/files.f
 	$(call bench_listed,$*)
 	@mkdir -p $(BENCH_BUILD)/poppy
 	$(call bench_timed,poppy sim -f $< --top qpx_tb --threads 1 --build-threads 1 $(call bench_args,$*),$(BENCH_BUILD)/poppy/$*.log)
-	$(call bench_verdict,$(BENCH_BUILD)/poppy/$*.log,poppy $*,BENCH PASS)
+	$(call bench_check,$(BENCH_BUILD)/poppy/$*.log,poppy $*)
 
 $(BENCH_BUILD)/verilator/Vqpx_tb: $(BENCH_BUILD)/files.f $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) tools/bench.mk
 	verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
@@ -102,7 +121,7 @@ $(BENCH_BUILD)/verilator/Vqpx_tb: $(BENCH_BUILD)/files.f $(BENCH_RTL) $(BENCH_MO
 bench-verilator-%: $(BENCH_BUILD)/verilator/Vqpx_tb
 	$(call bench_listed,$*)
 	$(call bench_timed,$< $(call bench_args,$*),$(BENCH_BUILD)/verilator/$*.log)
-	$(call bench_verdict,$(BENCH_BUILD)/verilator/$*.log,verilator $*,BENCH PASS)
+	$(call bench_check,$(BENCH_BUILD)/verilator/$*.log,verilator $*)
 
 # BENCH_MODEL can name a modified copy of the model, to see its checks fail
 bench-model:
