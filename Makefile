@@ -268,11 +268,13 @@ equivalence: $(EQUIVALENCE_PASSES)
 # release 1.2 the same flow checks and proofs as release 1.0. Release 1.5's
 # generated constraints must equal their generation, and its patched RTL
 # gets sign-off's RTL checks and its testbench runs in the simulator, and so
-# do release 1.6's, whose memory wrapper gets its word-map test too.
+# do release 1.6's, whose memory wrapper gets its word-map test too, and
+# release 1.7's, with its testbench patch.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 CI_STEPS := signoff-rtl flow-ci equivalence signoff-early xcheck eco-signoff-rtl release-1.2-ci release-1.2-equivalence \
   release-1.3-ci release-1.3-equivalence release-1.4-ci release-1.4-equivalence release-1.4-rtl \
-  constraints-1ghz-check release-1.5-rtl release-1.5-bench release-1.6-rtl release-1.6-bench release-1.6-word-map
+  constraints-1ghz-check release-1.5-rtl release-1.5-bench release-1.6-rtl release-1.6-bench release-1.6-word-map \
+  release-1.7-rtl release-1.7-bench memory-clock
 
 ci:
 	@passed=0; failed=0; \
@@ -313,6 +315,9 @@ include flow_1.5/release.mk
 
 # Release 1.6, release 1.5's function with one 256x256 memory per context bank
 include flow_1.6/release.mk
+
+# Release 1.7, release 1.6 in a landscape site at most 173 um tall
+include flow_1.7/release.mk
 
 # Die windows that the sign-off design-rule draws covered
 include scripts/drc_coverage.mk

@@ -2089,3 +2089,395 @@ the strips lengthened; and the IR drop is 0.87%, within the estimate. The
 Ethernet ready inputs end at +12.1 ps, below the plan's +15 ps (finding
 T5). The trunk vias that the router tapered were not fixed (finding T4):
 release 1.6 has four, where release 1.5 had one.
+
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6 in a landscape site for a chip that stacks its
+four engines in one column between the IB link layer (west) and the MAC
+(east), with its register and scan buses in the channels between engines.
+The chip's link edge leaves each engine at most 173 um of height. The
+function, RTL, memories, grade, constraints and 1 GHz target are release
+1.6's, and so are the ports, the edge of every pin and its place in the
+order along that edge. The outline, the memory plan, the pin shapes and
+places, the power grid and the clock tree are new. The north edge carries
+no signal pin.
+
+Plan
+~~~~
+
+The plan below was written after the trial and the memory-plan runs, and
+before the first run of the release's flow to detailed routing. It was
+read against the requirements before that run (design review, *Review of
+the release 1.7 plan*).
+
+**Trial (run r47).** Release 1.6's RTL was synthesized and taken through
+global routing with release 1.6's flow, hooks and grade in the first
+landscape floorplan (``make release-1.7-trial``), with scan flops, clock
+gates, OCV, the aging derates and the uncertainty in. Synthesis gave
+release 1.6's netlist. At placement with ideal clocks, before timing
+repair, the worst setup slack at SS was +23.5 ps (release 1.6's trial:
++15.4 ps) on the Ethernet ready input into an output queue's slot count.
+After the tree and repair, global routing had no overflow, 0.0% of the die
+above the router's capacity (release 1.6's trial: 0.6%), a worst setup
+slack of +22.8 ps and 916,024 um of wire (849,973). Its tightest spot is
+over the south-east memory at its read-data end (181 to 184 um, 82 to 84
+um). The tree builder gave 233.5 to 278.7 ps of latency and 45.2 ps of
+skew (release 1.6's routed tree: 269.5 ps mean latency and 35.1 ps of skew
+at SS).
+
+**Outline.** 640 rows of 0.27 um make the die 172.8 um tall, under the
+chip's 173 um. The width keeps release 1.6's core area: 233.28 um, so the
+die is 40,310.8 um2 against the goal of at most 41,500 and release 1.6's
+40,301.3. The core margins stay 1.08 um, which gives a core of 231.12 x
+170.64 um (39,438 um2, release 1.6's 39,436), an aspect of 1.35:1 and the
+same starting utilization as release 1.6 (53% within 1.5%). The outline
+report measures height, aspect and starting utilization from the
+floorplan and fails on release 1.6's portrait floorplan.
+
+**Memory plan.** Each slice keeps its half of the die as its links do on
+both edges: slice 0 the north half and slice 1 the south half. A memory is
+84 um tall, so it fills its slice's half (85.32 um), and the two memories
+of a column stand 2.64 um apart across the middle row. A column is
+therefore a wall from the south to the north edge: cells cannot cross it,
+and wires cross it only above M4, where the macro has no obstruction. The
+plans differ in where the two columns stand and which way the pins face:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plan
+     - Columns
+     - Pin edges
+   * - split
+     - 27 um in from each link edge (x = 28.08 and 171.95 um)
+     - both towards the middle, where the slice pipeline lies between the
+       banks of its half
+   * - facing
+     - either side of a 30 um channel on the centre line
+     - towards the channel
+   * - outward
+     - back to back on the centre line
+     - towards the link regions
+
+The data flow of a slice runs from its west links through the arbiter, the
+banks, the lock and write-back buffer, translate and format to its east
+links, and back. All of it except the link units meets at the banks, so
+the pins of both banks should face the same open region. In the split
+plan that region is the 110.6 um between the two pin edges, where the
+pipeline of each slice lies in its own half, and only the link units stand
+outside the walls: 830 um2 of cells a slice on each side, in release 1.6's
+link regions (17.8 um at a density of 0.55) and port-flop strips, with 8.2
+um left before the column's halo for their buffers. Their wires to the
+pipeline cross a memory above M4, about 35 um with the halos. In the facing plan the channel holds the
+memories' 1,046 pins of a slice and nothing opens onto it but the other
+slice's channel, so every net of the channel leaves above the memories. In
+the outward plan each bank faces a link region, so the banks' read data
+meet again only across the 66.5 um of the two memories.
+
+Release 1.6's flow took each plan through global routing (runs r47, r48 and
+r49; pictures ``runs/plan_split_1.7.png``, ``plan_facing_1.7.png`` and
+``plan_outward_1.7.png``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - split (r47)
+     - facing (r48)
+     - outward (r49)
+   * - Worst setup at placement, SS (ps)
+     - +23.5
+     - -149.6
+     - -259.9
+   * - Worst setup at global routing (ps)
+     - +22.8
+     - -298.7
+     - -113.3
+   * - Die above the router's capacity
+     - 0.0%
+     - 23.8%
+     - 28.1%
+   * - Wire at global routing (um)
+     - 916,024
+     - 1,191,106
+     - 1,184,906
+   * - Write data into the memories, placed (ps)
+     - +106.7
+     - -31.0
+     - -91.1
+   * - Worst unit at placement
+     - output queues +23.5
+     - context loop -149.6
+     - translate -259.9
+   * - Clock tree latency, skew (ps)
+     - 233.5 to 278.7, 45.2
+     - 249.1 to 292.7, 43.6
+     - 259.1 to 300.5, 41.4
+
+The split plan goes to detailed routing: it is the only one that meets
+timing at placement, and it has 23% less wire and no crowded area. Both
+other plans lose their slack where the pipeline must reach pins across or
+behind a memory.
+
+The memories are not rotated. Their pins are 24 nm squares of M4 at a
+pitch of 0.144 um on one long edge, and M4 runs east and west in this kit,
+so in R0 or MY each pin is reached by a straight M4 wire in its preferred
+direction. Rotated, the pins would lie along a north or south edge, and
+each would need a wrong-way M4 stub or a via whose M4 enclosure overhangs
+the macro's M4 obstruction. A rotated memory would also turn its M4
+supply rails north and south, parallel to the memory grid's M5 straps, so
+the grid could not reach them. In R0 the read data lie at the south end of
+the pin edge. Bank 0 is mirrored (MY) to face east, and the south slice is
+mirrored about x (MX, R180), so that the read data of all four memories
+face the middle row, and the clock, address and enables lie at the north
+and south core edges.
+
+**Pin plan.** The west and east edges keep release 1.6's layers (inputs on
+M4, outputs on M6), its halves (slice 0 north of the middle row, slice 1
+south of it) and its order. Each pin's place along the edge is release
+1.6's, scaled by the ratio of the die heights (0.796) about the middle row,
+and set on the nearest track of its layer. Where two pins of one edge would
+change order on their tracks, or two pins of one layer would stand closer
+than four tracks, the later one moves on by a track. The 652 pins of each
+edge then span 4.2 to 168.6 um, and the closest two of one layer stand
+0.38 um apart, six M6 tracks (release 1.6: 0.58 um). The south edge keeps release 1.6's order: the
+register port, ``clk_core``, then scan and the core reset. They sit
+between the two south memories, the register port from 64.3 to 113.6 um,
+``clk_core`` at 116.65 um in the middle of the die, and scan from 119.6 to
+169.0 um, all on M5. The floorplan script checks the order of every edge
+against release 1.6's layout on every run and stops on any difference.
+
+**Port flops.** Release 1.6's port-flop strips stay: every flop of a link
+region that an IB or Ethernet input reaches, or that drives such an output,
+lies in an 8 um strip along its edge. The register port and scan have no
+strip, since their 4 ns budgets leave room for the wire (their flops sat 54
+um in, at +4,931 ps). The shorter edges hold the same 544 port flops of each
+link region in 85.3 um instead of 107.5, 28% of the strip's area (release
+1.6: 23%). In the trial the farthest port flop lay 9.1 um from its edge,
+and the port-slack report fails beyond 10 um.
+
+**Budget by unit.** Each unit has the period less the uncertainty and the
+capture flop's setup, about 935 ps at SS. The worst setup slack of each
+unit, with the layout tool's timer, at placement with ideal clocks before
+repair for the trial, and on the routed netlist with the flow's extraction
+for release 1.6 (``scripts/unit_slack.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.6, routed (r42)
+     - Trial, placed (r47)
+     - Dominating stage
+     - Means
+   * - Arbiter
+     - +74.4
+     - +34.9
+     - head data from the ingress buffers across the west memory
+     - placement, sizing
+   * - Context loop
+     - +10.3
+     - +39.6
+     - ``wb_ib`` through the origin multiplexers
+     - Vt and sizing
+   * - Lock and write-back buffer
+     - +150.6
+     - +211.5
+     - dirty-entry compare
+     - none
+   * - Translate
+     - +10.6
+     - +46.9
+     - READ steps and their equality in SEL
+     - Vt and sizing
+   * - Output formatting, slow-path decision
+     - +97.9, +26.8
+     - +79.9, +62.8
+     - descriptor to the east queues across the east memory
+     - placement, sizing
+   * - Ingress buffers
+     - +20.5
+     - +25.3
+     - payload gates and spare valid
+     - port-flop strip
+   * - Output queues
+     - +11.1
+     - +23.5
+     - ready input into the ring and slot counts
+     - port-flop strip, Vt and sizing
+   * - Register port
+     - +741.9
+     - +782.3
+     - crossing bounds
+     - none
+
+The wires that cross the wider die are the ingress buffers' head data into
+the arbiter and the pipeline, and the formatted descriptors into the output
+queues, each about 35 um of M5 to M7 over a memory and its halos, with a
+buffer at each end, about 12 ps at SS; the register port's command and
+read-back, from the middle of the south edge to both halves; and the clock
+trunk. The memory paths at placement (trial, SS, ideal clocks):
+
+The memory paths at placement (trial, SS, ideal clocks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Release 1.6's trial (r38)
+     - Trial (r47)
+   * - Address into the pins, from the lock buffer
+     - +149.6
+     - +181.6
+   * - Write data into the pins, from the lock buffer
+     - +39.2
+     - +106.7
+   * - Write and chip enables
+     - +193.7
+     - +148.9
+   * - Read data into ``mod_source`` and ``mod_target``
+     - +406.1
+     - +408.4
+
+The plan asks for a placed worst slack within 5% of the period (50 ps)
+before the tree. The trial meets that by 73 ps.
+
+**Port paths (finding K5).** The budgets inside the block stay 495 ps for
+IB and 375 ps for Ethernet, less the capture clock's arrival against the
+tree's mean. In the trial (``make port-slack``, SS, ideal clocks, placed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Link
+     - Worst input path
+     - Worst output path
+     - Release 1.6, placed (r42)
+     - Release 1.6, routed ready inputs (r42)
+   * - IB (west)
+     - +97.1 ps, flop 7.7 um from the edge
+     - +164.7 ps, 7.7 um
+     - +77.7 / +202.5 ps
+     - +29.5 ps (layout tool's timer)
+   * - Ethernet (east)
+     - +23.5 ps, 5.2 um
+     - +71.0 ps, 7.3 um
+     - +40.2 / +71.5 ps
+     - +12.1 ps (sign-off)
+   * - Register port (south)
+     - +4,931.0 ps
+     - +5,673.7 ps
+     - +4,709.4 / +5,645.0 ps
+     -
+
+The Ethernet ready inputs stay the worst paths, and in release 1.6 they fell
+28 ps from placement (+40.2 ps) to sign-off (+12.1 ps), as the tree's
+arrival at the port flops and the hold cells came in. The same fall would
+take the trial's +23.5 ps to about -5 ps, below the plan mark of +15 ps.
+Five levels of the output queue's state logic set the path, not the wire:
+``out_ready`` forms the pop, which decides whether the slot and ring counts
+step up, down or hold, and then the compare for ``slot_free``. The patch
+``landscape/ready_select.patch`` forms each count, and ``slot_free``, for
+both values of the pop without ``out_ready``, so that the ready input only
+selects between them, one multiplexer ahead of the flops. The link protocol
+and every register's value are unchanged, and the ring count now loads on
+every edge of the queue's clock (three flops a queue). We budget the ready
+inputs at +15 ps at sign-off at SS and give no margin away.
+
+**Power grid.** Release 1.6's grid over the new outline: M1 and M2 rails,
+M5 straps at 2.7 um, the M8 mesh at 10.8 um and the M9 mesh at 21.6 um
+with the block pins on M9, and the memory grid's M5 straps over each
+memory. Only the counts change, with 86 M5 strap pairs across the width
+instead of 68. A memory at 11.8 mW
+draws about 17 mA from each rail at 0.7 V through the same strap density
+as in release 1.6, and the cells draw the same current over the same core
+area, so we estimate the static drop near release 1.6's 0.87%, at most
+1.2%, against 3%. Sign-off adds the limits' 11.8 mW to each memory.
+
+**Vt and hold.** As release 1.6: the flops become RVT after the scan swap,
+repair may take any cell to LVT or SLVT, and recovery gives the slack back.
+We expect SLVT on 5 to 10% of cells (release 1.6: 8.3%) against the limit
+of 32%. The memory inputs need about 50 ps of hold at FF each, and the
+memories' 1,064 inputs are release 1.6's, so we expect about release 1.6's
+1,009 hold buffers, at most 1,300, and keep release 1.6's bar of 2,196,
+which the power-groups report checks (``HOLD_BUFFER_MAX``).
+
+**Clock tree.** The root is ``clk_core`` at the middle of the south edge.
+Its trunk runs north through the middle region, where most of the 15,854
+flops are, and east and west over the memories to the four port-flop
+strips. The strips' far corners lie about 280 um from the root (112 um
+across and 170 um up), against about 200 um in release 1.6. The memories'
+clock pins lie at the inner pin edges next to the north and south core
+edges. The tree set-up of release 1.2 and its trunk layers (M5 to M7) stay.
+The trial's tree had 45.2 ps of skew against release 1.6's routed 35.1 ps,
+from the longer reach. We expect a routed latency near release 1.6's 269.5
+ps, up to 290 ps, and skew within 50 ps at SS. Hold repair after the tree,
+and the port budgets, which follow the tree, absorb the rest, and the
+clock-tree report gives both figures against release 1.6's.
+
+**Clock spacing (finding K2).** Release 1.6 had four tapered trunk vias
+below the rule. Two were M6 to M7 vias of leaf nets 62 nm from the M7 pads
+of the grid's M5 to M8 via stacks, 1.1 and 5.7 um from their own pins,
+where the router held a via of a rule net to the default spacing. The
+trunk crosses each memory column on M6, the only horizontal clock layer
+there, among the memory grid's via stacks every 2.7 um. Release 1.7's
+measure allows no via or wire place beside the supply grid, so such a
+place fails the report. The first layout is measured as it comes. If it
+has such places, the first attempt at the cause gives every M6 and M7 pad
+of the supply grid a routing obstruction, as wide as the pad plus the
+difference between the rule's spacing and the default, before detailed
+routing, and removes the obstructions after the ECO stage, so that no net
+can come nearer a pad than the rule allows. If places remain, the second,
+different attempt destroys the wires of each net with such a place on the
+routed database and routes it again with the obstructions in. Both are
+recorded. The other two places were pin tapers, the root's via at the
+clock's block pin and a gate output's via 0.23 um from its cell pin. They
+stay listed with their count (``CLOCK_SPACING_VIA_SIGNAL``).
+
+**Testbench (finding K3).** Release 1.6's model and testbench stay as
+released. A testbench patch in ``landscape/`` checks each of the four
+macros once, by instance name: it fails when a macro is missing, when its
+two entries in the model's clock table differ, and when its clock runs
+while its bank is idle. Each way is seen to fail once on a bad model.
+
+**Spares.** Release 1.3's stage on the routed database, the same kinds per
+group, R = 18 um. Grid points over a memory move to the nearest row, and
+the spare report fails beyond R for any kind.
+
+**Power.** Release 1.6's standard cells burnt 38.988 mW at full load. The
+trial has 8% more wire than release 1.6's trial, so we expect 39 to 41 mW
+against the goal of 43.0 mW, idle power about 9% of full load against 15%,
+and at least 99% of flops gated. The memories add 47.2 mW at full load.
+
+**Design rules (finding K4).** The sign-off drc draws a fifth of the die's
+432 windows of 10 um. The ``--seed`` draws on release 1.7's layout start from
+its first layout that looks closed, several at a time on two threads each
+within the thread budget, until five draws in a row add no window. Release
+1.6's draws then go on with the threads left.
+
+**Clean run (finding K1).** ``make signoff`` builds the eight layouts,
+then runs three lanes side by side: the sign-off runs two at a time on six
+threads each, the reports of the eight releases one after another, and the
+chain of hand-off views, each compared with the release before it. The
+scan chains and spare report that both later lanes read are made before
+the lanes start. The two sign-off runs hold about 30 GB together and the
+two other lanes about 4 GB each, under the machine's 47 GB, and the lanes
+use about 16 threads at their peak, one over the machine's 15. In release
+1.6's clean run the sign-off runs took 2 h 40 min for seven releases, so
+eight should take about 3 h, and the reports and views (about 20 min a
+release) end within that time, for about 3 h 20 min in all. Every step's
+time goes into ``signoff_steps.txt``. The clean run starts from the landed
+commit that holds release 1.7's layout and record, as soon as that commit
+exists, and the record gives its exit code, total time, step times,
+verdicts and checksums.
+
+**Checks.** ``make signoff`` runs for release 1.7 the outline report, the
+Vt mix, idle power and gated flops, the clock-layer report, the
+clock-spacing measure, the scan chain trace and shift simulation, the spare
+report, the end-of-life report, unit slack on the routed netlist and at
+placement, port-path slack, and ``make handoff-1.7``. Its abstract is new,
+and ``scripts/compare_abstracts.py --order`` holds its pins to release
+1.6's names, directions, layers, edges and order. CI adds release 1.7's
+RTL checks and its testbench with the patch to release 1.6's steps, within
+70 minutes in all.

@@ -48,7 +48,7 @@ report_verdict = grep -E '^(PASS|FAIL) ' $(1) || { tail -n 20 $(1); echo "no ver
 open_script = openroad -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
   || { grep -E '^FAIL |rror' $(2) || tail -n 20 $(2); echo "failed: $(1), see $(2)"; exit 1; }
 
-.PHONY: reports port-slack vt-mix utilization clock-layer-report clock-tree-report eol-report idle-power power-groups scan-shift \
+.PHONY: reports port-slack outline-report vt-mix utilization clock-layer-report clock-tree-report eol-report idle-power power-groups scan-shift \
   unit-slack unit-slack-place handoff-views \
   signoff clean-reports
 reports: vt-mix utilization clock-layer-report clock-tree-report eol-report idle-power scan-shift
@@ -81,6 +81,24 @@ $(REPORT_DIR)/utilization.pass: $(REPORT_FLOORPLAN_DEF) scripts/report_utilizati
 	  REPORT_TOLERANCE_PCT=$(START_UTILIZATION_TOLERANCE_PCT) \
 	  $(call open_script,scripts/report_utilization.tcl,$(REPORT_DIR)/utilization.rpt)
 	@$(call report_verdict,$(REPORT_DIR)/utilization.rpt)
+	touch $@
+
+# Outline of a landscape site
+# The chip's link edge leaves each engine at most 173 um of height
+# (specification, Release 1.7, outline).
+OUTLINE_MAX_HEIGHT_UM ?= 173
+OUTLINE_MAX_ASPECT ?= 1.4
+
+outline-report: $(REPORT_DIR)/outline.pass
+
+$(REPORT_DIR)/outline.pass: $(REPORT_FLOORPLAN_DEF) scripts/report_outline.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	REPORT_LEFS="$(REPORT_LEFS)" REPORT_DEF=$(REPORT_FLOORPLAN_DEF) REPORT_MAX_HEIGHT_UM=$(OUTLINE_MAX_HEIGHT_UM) \
+	  REPORT_MAX_ASPECT=$(OUTLINE_MAX_ASPECT) REPORT_TARGET_PCT=$(START_UTILIZATION_PCT) \
+	  REPORT_TOLERANCE_PCT=$(START_UTILIZATION_TOLERANCE_PCT) \
+	  $(call open_script,scripts/report_outline.tcl,$(REPORT_DIR)/outline.rpt)
+	@$(call report_verdict,$(REPORT_DIR)/outline.rpt)
 	touch $@
 
 # Clock layers
@@ -482,40 +500,64 @@ $(HANDOFF_CHECK_DIR)/sdc_%.pass: $(HANDOFF_DIR)/$(DESIGN).%.sdc $(HANDOFF_DIR)/$
 # Release 1.0 and release 1.2 are rebuilt side by side as their inputs
 # require, from synthesis to the GDS, then the ECO of release 1.1 on release
 # 1.0 and the spares of release 1.3 on release 1.2, then release 1.4's fix on
-# release 1.3 beside release 1.5's own layout, and then release 1.6's, whose
-# pins come from release 1.5's floorplan. The sign-off command runs on the
-# seven configurations with the release bars, two at a time, each with its
-# log under the reports folder, and then the reports and hand-off views of
-# every layout. Three runs side by side on five threads each took the 47 GB
-# machine out of memory, since each run holds about 7 GB in its main process
-# and about 2 GB in each timing session. The target fails if any part
-# fails. A sign-off line must not share a line with $(MAKE), which make runs
-# even under -n.
+# release 1.3 beside release 1.5's own layout, then release 1.6's, whose
+# pins come from release 1.5's floorplan, and release 1.7's, whose pin order
+# comes from release 1.6's. The scan chains and the abstracts that two lanes
+# below would both need are made next. Then three lanes run side by side:
+# the sign-off command on the eight configurations with the release bars,
+# two at a time, each with its log under the reports folder; the reports of
+# every layout; and the chain of hand-off views, each compared with the
+# release before it. Three sign-off runs side by side on five threads each
+# took the 47 GB machine out of memory, since each run holds about 7 GB in
+# its main process and about 2 GB in each timing session, so the reports
+# and views have one lane each. Every step's time goes into
+# signoff_steps.txt. The target fails if any part fails. A sign-off line
+# must not share a line with $(MAKE), which make runs even under -n.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_PARALLEL ?= 2
-SIGNOFF_CONFIGS = $(R16_SIGNOFF_CONFIG) $(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG) $(R12_SIGNOFF_CONFIG) \
-  $(R13_SIGNOFF_CONFIG) $(R14_SIGNOFF_CONFIG) $(R15_SIGNOFF_CONFIG)
+SIGNOFF_CONFIGS = $(R17_SIGNOFF_CONFIG) $(R16_SIGNOFF_CONFIG) $(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG) \
+  $(R12_SIGNOFF_CONFIG) $(R13_SIGNOFF_CONFIG) $(R14_SIGNOFF_CONFIG) $(R15_SIGNOFF_CONFIG)
+SIGNOFF_STEPS = $(abspath $(REPORT_DIR))/signoff_steps.txt
+SIGNOFF_SHARED = $(R14_DIR)/chains/scan_chains.tsv $(R14_DIR)/reports/spare_report.pass \
+  $(R15_DIR)/chains/scan_chains.tsv $(R16_DIR)/chains/scan_chains.tsv $(R17_DIR)/chains/scan_chains.tsv
+SIGNOFF_REPORTS = release-1.7-reports release-1.6-reports release-1.5-reports release-1.4-reports \
+  release-1.3-reports release-1.2-reports eco-reports reports
+SIGNOFF_HANDOFFS = handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3 handoff handoff-1.5 handoff-1.6 handoff-1.7
 
+# $(call signoff_step,NAME): the time of the command behind it, added to the steps file
+signoff_step = mkdir -p $(abspath $(REPORT_DIR)) && /usr/bin/time -a -o $(SIGNOFF_STEPS) -f "$(1) %e s, exit %x"
+
+.PHONY: signoff-runs signoff-reports signoff-handoffs
 signoff:
-	$(MAKE) --no-print-directory -j2 final release-1.2
-	$(MAKE) --no-print-directory -j2 eco release-1.3
-	$(MAKE) --no-print-directory -j2 release-1.4 release-1.4-synth release-1.5
-	$(MAKE) --no-print-directory release-1.6
 	@mkdir -p $(REPORT_DIR)
-	@rm -f $(REPORT_DIR)/signoff.failed
-	$(MAKE) --no-print-directory -j$(SIGNOFF_PARALLEL) $(addprefix signoff-release/,$(SIGNOFF_CONFIGS))
-	$(MAKE) --no-print-directory -k reports eco-reports release-1.2-reports release-1.3-reports release-1.4-reports \
-	  release-1.5-reports release-1.6-reports handoff handoff-1.5 handoff-1.6 handoff-1.3 handoff-1.2 handoff-1.1 \
-	  handoff-1.0
+	@rm -f $(REPORT_DIR)/signoff.failed $(SIGNOFF_STEPS)
+	$(call signoff_step,layouts 1.0 1.2) $(MAKE) --no-print-directory -j2 final release-1.2
+	$(call signoff_step,layouts 1.1 1.3) $(MAKE) --no-print-directory -j2 eco release-1.3
+	$(call signoff_step,layouts 1.4 1.5) $(MAKE) --no-print-directory -j2 release-1.4 release-1.4-synth release-1.5
+	$(call signoff_step,layout 1.6) $(MAKE) --no-print-directory release-1.6
+	$(call signoff_step,layout 1.7) $(MAKE) --no-print-directory release-1.7
+	$(call signoff_step,chains and spares) $(MAKE) --no-print-directory $(SIGNOFF_SHARED)
+	$(call signoff_step,lanes) $(MAKE) --no-print-directory -k -j3 signoff-runs signoff-reports signoff-handoffs
+	@cat $(SIGNOFF_STEPS)
 	@test ! -e $(REPORT_DIR)/signoff.failed || { echo "signoff run failed"; exit 1; }
+
+signoff-runs:
+	$(MAKE) --no-print-directory -j$(SIGNOFF_PARALLEL) $(addprefix signoff-release/,$(SIGNOFF_CONFIGS))
+
+signoff-reports:
+	$(call signoff_step,reports) $(MAKE) --no-print-directory -k $(SIGNOFF_REPORTS)
+
+signoff-handoffs:
+	$(call signoff_step,hand-off views) $(MAKE) --no-print-directory -k $(SIGNOFF_HANDOFFS)
 
 # Each configuration reads the grade of its own flow: release 1.6's derates
 # the 256x256 memory, the shared one the 256x128.
-signoff_grade = $(if $(filter $(R16_SIGNOFF_CONFIG),$(1)),$(R16_GRADE),$(QPX_GRADE))
+signoff_grade = $(if $(filter $(R17_SIGNOFF_CONFIG),$(1)),$(R17_GRADE),$(if \
+  $(filter $(R16_SIGNOFF_CONFIG),$(1)),$(R16_GRADE),$(QPX_GRADE)))
 
 signoff-release/%: FORCE
 	@mkdir -p $(REPORT_DIR)
-	env QPX_GRADE=$(call signoff_grade,$*) \
+	$(call signoff_step,sign-off $(basename $(notdir $*))) env QPX_GRADE=$(call signoff_grade,$*) \
 	  signoff run $* --release -j $(SIGNOFF_JOBS) > $(REPORT_DIR)/$(basename $(notdir $*)).log 2>&1 \
 	  || touch $(REPORT_DIR)/signoff.failed
 	@grep -E '^(PASS|FAIL)  |^SIGNOFF' $(REPORT_DIR)/$(basename $(notdir $*)).log \

@@ -109,7 +109,47 @@ foreach {unit patterns} $units {
     [get_property $path slack] [get_full_name [get_property $path endpoint]]]
 }
 
+# Memory paths
+# Into the macros' address, write data and enable pins, and out of their
+# read data. Every macro must have pins of each group.
+set macros [get_cells -filter "ref_name =~ fakeram*" *]
+puts ""
+foreach {path_name direction pattern} {
+  "memory address"    to   addr_in*
+  "memory write data" to   wd_in*
+  "memory enables"    to   ?e_in
+  "memory read data"  from rd_out*
+} {
+  set pins {}
+  set bare {}
+  foreach macro $macros {
+    set own [get_pins -of_objects $macro -filter "lib_pin_name =~ $pattern"]
+    if {![llength $own]} {
+      lappend bare [get_full_name $macro]
+    }
+    lappend pins {*}$own
+  }
+  if {![llength $macros] || [llength $bare]} {
+    puts "FAIL $path_name: [llength $macros] macros, none of these pins on [join $bare {, }]"
+    incr failed
+    continue
+  }
+  if {$direction eq "to"} {
+    set path [lindex [find_timing_paths -to $pins -path_delay max] 0]
+  } else {
+    set path [lindex [find_timing_paths -from $pins -path_delay max] 0]
+  }
+  if {$path eq ""} {
+    puts "FAIL $path_name: no timed path"
+    incr failed
+    continue
+  }
+  puts [format "%-20s %6d pins  worst setup %7.1f ps  %s to %s" $path_name [llength $pins] \
+    [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]]]
+}
+
 if {$failed == 0} {
-  puts "PASS [expr {[llength $units] / 2}] units timed"
+  puts "PASS [expr {[llength $units] / 2}] units and 4 memory paths timed"
 }
 exit [expr {$failed > 0}]
