@@ -144,3 +144,24 @@ qpx_engine_r16,standard_cell_power_mw,38.9875
 qpx_engine_r16,synth_cells,46946
 qpx_engine_r16,timed_endpoints,70759
 qpx_engine_r16,wire_length_um,757958
+qpx_engine_r17,bench_alt_bank_rate_pct,100
+qpx_engine_r17,bench_full_end_ns,16796
+qpx_engine_r17,bench_full_start_ns,14695
+qpx_engine_r17,bench_idle_end_ns,18927
+qpx_engine_r17,bench_idle_start_ns,16828
+qpx_engine_r17,bench_latency_cycles,7
+qpx_engine_r17,bench_same_bank_burst,14
+qpx_engine_r17,cell_area_um2,11502.3
+qpx_engine_r17,core_area_um2,39438.3
+qpx_engine_r17,die_area_um2,40310.8
+qpx_engine_r17,excepted_endpoints,4724
+qpx_engine_r17,exceptions,18
+qpx_engine_r17,hold_slack_ns,0.007176
+qpx_engine_r17,max_delays_ns,1
+qpx_engine_r17,period_ns,1
+qpx_engine_r17,power_mw,96.7426
+qpx_engine_r17,setup_slack_ns,0.027652
+qpx_engine_r17,standard_cell_power_mw,38.0445
+qpx_engine_r17,synth_cells,46790
+qpx_engine_r17,timed_endpoints,70761
+qpx_engine_r17,wire_length_um,767321
