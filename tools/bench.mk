@@ -6,6 +6,7 @@
 #   make -f tools/bench.mk bench-model      the reference model's own checks
 #   make -f tools/bench.mk bench-poppy-hazard   one run (likewise bench-verilator-NAME)
 #   make -f tools/bench.mk bench-poppy-hazard BENCH_FAIL_MESSAGE=TEXT   one run that must fail with TEXT
+#   make -f tools/bench.mk bench-run-hazard   one run in the default simulator
 #   make -f tools/bench.mk xcheck           control outputs after a four-state start in Poppy
 #   make -f tools/bench.mk word-map WORD_MAP_RTL=DIR   release 1.6's memory wrapper in both simulators
 
@@ -117,6 +118,9 @@ $(BENCH_BUILD)/verilator/Vqpx_tb: $(BENCH_BUILD)/files.f $(BENCH_RTL) $(BENCH_MO
 	verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module qpx_tb -Mdir $(BENCH_BUILD)/verilator -f $< > $(BENCH_BUILD)/verilator.log 2>&1 \
 	  || { tail -n 40 $(BENCH_BUILD)/verilator.log; exit 1; }
+
+# One run in the default simulator, for the makes outside tools/
+bench-run-%: bench-poppy-% ;
 
 bench-verilator-%: $(BENCH_BUILD)/verilator/Vqpx_tb
 	$(call bench_listed,$*)
