@@ -10,7 +10,7 @@
 BUILD ?= build
 MEMORY_CLOCK_DESIGN ?= $(BUILD)/release_1.7/source/design.json
 MEMORY_CLOCK_BUILD ?= $(BUILD)/bench_1.7_memory_clock
-MEMORY_CLOCK_TARGETS ?= bench-poppy-reserved_opcode
+MEMORY_CLOCK_TARGETS ?= bench-run-reserved_opcode
 
 MEMORY_CLOCK_MAKE = $(MAKE) --no-print-directory -f tools/bench.mk $(MEMORY_CLOCK_TARGETS) \
   BENCH_DESIGN=$(MEMORY_CLOCK_DESIGN) BENCH_PERIOD=+period_ns=1.0
