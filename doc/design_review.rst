@@ -1104,3 +1104,192 @@ revised one.
        input is now the worst path, at +12.1 ps at sign-off, below the
        plan's +15 ps; the queue's state logic, not the wire, sets it.
      - port-path report, sign-off slack, run r42
+
+Review of release 1.6, and the plan of release 1.7
+--------------------------------------------------
+
+Release 1.6 was read again after its release (K1 to K5). The plan of
+release 1.7, that is the specification's *Release 1.7* section with the
+trial's and the three memory plans' figures, the release's flow folder
+(configuration, floorplan and make file), the sign-off configuration with
+the locked limits, the outline report, the ``--order`` mode of the abstract
+comparison and the memory paths of the unit-slack report, was read against
+the job's requirements of the landscape site, the project's requirements,
+the kit's LEF of the memory and the design-review rows Q1 to Q12 and T1 to
+T5, from 04:45 to 05:00, before the first run of the release's flow at
+05:04 (run r50). The reading ran the abstract comparison on release 1.6's
+and 1.5's abstracts and on a copy with two pins swapped, and no flow. It
+found R1 to R13, and the plan in the specification is the revised one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - In the sign-off target the step timer stood between ``env
+       QPX_GRADE=...`` and the command, so the grade reached only the
+       timer's folder command and every sign-off run would have read the
+       shared grade.
+     - serious
+     - The timer comes first and ``env`` sets the grade for the sign-off
+       command itself.
+     - ``scripts/reports.mk``; clean run, run r53
+   * - R2
+     - The plan compared release 1.6's placed Ethernet input with its
+       routed worst path, and missed that the input fell 28 ps from
+       placement (+40.2 ps) to sign-off (+12.1 ps), which would take the
+       trial's +23.5 ps below the mark.
+     - serious
+     - The table gives both bases. ``landscape/ready_select.patch`` forms
+       the slot and ring counts and ``slot_free`` for both values of the
+       pop, so that ``out_ready`` only selects between them. It went into
+       the first run of the release's flow.
+     - specification, *Release 1.7*; sign-off slack and port paths, run r51
+   * - R3
+     - The first clock-spacing attempt was a router command that the
+       router's help says it does not keep, named in the specification
+       though it is no OpenROAD command, and the trunk's crossings over the
+       memories' via stacks were not weighed.
+     - serious
+     - The command is gone. The plan measures the first layout as it comes
+       and names two attempts at the cause if it has a place beside the
+       supply grid: keep-outs around the M6 and M7 pads before detailed
+       routing, then rerouting the nets with them. The first layout has
+       none, so neither ran.
+     - ``make clock-spacing``, run r51
+   * - R4
+     - The memories of slice 0 were snapped 24 nm up by the macro placer,
+       their tops 24 nm above the core, and the script does not check a
+       macro's placed origin.
+     - minor
+     - Listed. The tops lie inside the die's margin, and the placement,
+       macro and grid checks of sign-off pass on it.
+     - sign-off placement and macros, run r51; listed
+   * - R5
+     - In the outward plan both south spans were equally far from the
+       centre, so the clock pin went to 190.5 um and the scan pins bunched
+       behind it.
+     - minor
+     - Stated in the record of run r49, whose clock figures carry that
+       bias. The chosen plan has a middle span.
+     - ``runs/release_1.7.rst``
+   * - R6
+     - The only outline report had crashed on a floorplan DEF read with one
+       cell library, and the utilization line was never seen to fail.
+     - minor
+     - The release's report reads the floorplan after the scan swap with
+       every cell library. ``make release-1.7-outline-fails`` shows the
+       height and aspect lines failing on release 1.6's floorplan and the
+       utilization line failing on release 1.7's floorplan before the scan
+       swap.
+     - outline report, runs r51 and r52
+   * - R7
+     - The port-flop rule named every port, but the register port's flops
+       sit 54 um in.
+     - minor
+     - The rule names the IB and Ethernet links, which the port-slack
+       report bounds.
+     - specification, *Release 1.7*
+   * - R8
+     - The release's patch list was empty, and the choice of plan had no
+       comment naming its runs.
+     - minor
+     - Both patches are listed, and the plan's setting names runs r47 to
+       r49.
+     - ``flow_1.7/release.mk``
+   * - R9
+     - The memory paths gave hold at SS, and did not check that every macro
+       has pins of each group.
+     - minor
+     - Hold is dropped from that table, and the report fails when a macro
+       lacks pins of a group.
+     - ``scripts/unit_slack.tcl``
+   * - R10
+     - The plan named the wrong report for the hold-buffer bar.
+     - minor
+     - The power-groups report checks ``HOLD_BUFFER_MAX`` (2,196).
+     - power groups, run r51
+   * - R11
+     - The skew estimate was already exceeded by the trial, and the strips'
+       distance from the root was understated.
+     - minor
+     - The plan gives about 280 um to the far strips and a skew bound of 50
+       ps.
+     - clock-tree report, run r51
+   * - R12
+     - The clean run's lanes had no thread, memory or time figures.
+     - minor
+     - Given in the plan, with the rule for its start.
+     - clean run, run r53
+   * - R13
+     - Two distances were wrong, and the crossing wires had no delay.
+     - minor
+     - Corrected to 8.2 and 110.6 um, with about 12 ps a crossing.
+     - specification, *Release 1.7*
+   * - K1
+     - The clean ``make signoff`` has twice ended a session unfinished, and
+       its reports and views ran one release after another.
+     - moderate
+     - Met. ``make signoff`` runs the sign-off runs two at a time, the
+       reports of the eight releases and the chain of hand-off views in
+       three lanes side by side, and writes each step's time. From a clean
+       checkout of 241ba1e on an empty build folder it exited with code 0
+       after 9,413 s (2 h 37 min): eight SIGNOFF PASS with ``--release``,
+       every layout at its recorded checksums, the reports lane 4,291 s
+       and the views lane 635 s. It started two hours into its session,
+       once release 1.7's layout and record were committed, not within the
+       first 30 minutes.
+     - clean run, run r53
+   * - K2
+     - Release 1.6 has four clock trunk vias below the spacing rule, and no
+       router setting or reroute was tried.
+     - moderate
+     - Release 1.7's measure allows no via or wire place beside the supply
+       grid. Its first layout has none: the only trunk place below the rule
+       is the root's via at the clock's block pin, 59 nm from a scan
+       input's wire against 64 nm, a pin taper listed with its count (1,
+       against release 1.6's 2 pin tapers and 2 vias beside supply pads).
+       The two attempts of the plan at the cause were not run, since there
+       was no place to fix. The cause, the router holding a tapered via of
+       a rule net to the default spacing, is not removed, so a later layout
+       can meet it again; the measure then fails.
+     - ``make clock-spacing``, run r51; cause not removed, listed
+   * - K3
+     - The model enrolls each macro twice, and no test checks that a
+       macro's two entries agree.
+     - moderate
+     - ``landscape/memory_clock_test.patch`` finds each macro by slice and
+       bank and fails when one is missing, when its two entries differ, and
+       when its clock runs more than the slice bound after its slice went
+       idle. ``make memory-clock`` shows the model passing and four bad
+       models failing, each with its message. The RTL gates the memories
+       per slice, so a memory whose neighbour bank is busy is not checked
+       for idling on its own.
+     - ``make memory-clock``, ``release-1.7-bench``, sign-off bench and
+       power workload, run r51; CI
+   * - K4
+     - The stopping rule of the design-rule draws was reached on neither
+       release 1.5 nor release 1.6.
+     - moderate
+     - Not met. Release 1.7's draws started from its first closed
+       layout, two at a time: seeds 1 to 12, 14 and 16 pass and, with the
+       default draw, cover 288 of 432 windows; the last five added 7, 2, 6,
+       3 and 3 windows. Release 1.6's draws did not go on
+       (``runs/drc_coverage_1.7.txt``).
+     - drc draws, run r52
+   * - K5
+     - Release 1.6's worst path is the Ethernet ready input at +12.1 ps,
+       below its plan mark of +15 ps.
+     - moderate
+     - ``landscape/ready_select.patch`` leaves the ready input one
+       multiplexer ahead of the count flops. No ready input is among the
+       fifteen worst paths at sign-off, whose worst is +27.7 ps on an
+       Ethernet data input, and the layout tool puts the output queues'
+       worst routed end at +29.7 ps. The placed Ethernet input read +27.2
+       ps against the trial's +23.5.
+     - sign-off slack, unit slack and port paths, run r51

@@ -2,7 +2,7 @@ Integration notes
 =================
 
 ``qpx_engine`` is one flat hard block of 185.652 um x 217.08 um (run r11) on
-ASAP7. The chip places four of them, and each serves two 200G IB/Ethernet
+ASAP7, and of 233.28 um x 172.8 um in release 1.7. The chip places four of them, and each serves two 200G IB/Ethernet
 port pairs through its two slices. The IB link layer abuts the west edge, the
 Ethernet MAC faces the east edge across a channel, and the register port,
 scan, clocks and resets enter on the south edge. Slice 0 sits in the north
@@ -11,6 +11,99 @@ the west and east edges beside it.
 
 Figures marked with a run come from the routed layout of that run, and the
 last section names the command that writes each of them.
+
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6's function, memories and grade in a landscape
+site of 233.28 um x 172.8 um, for a chip that stacks its four engines in one
+column between the IB link layer (west) and the MAC (east). The die is
+40,311 um2, under the outline goal of 41,500, with an aspect of 1.35:1. The
+ports, every pin's edge and layer, and the order of the pins along each
+edge are release 1.6's, so the chip's link channels keep their bit order;
+the pins' shapes and places are new. ``make handoff-1.7`` writes a new LEF
+abstract and ``scripts/compare_abstracts.py --order`` holds its 1,425
+signal pins to release 1.6's names, directions, layers, edges and order
+(run r51). The north edge has no signal pin, so the chip's register and
+scan buses can run in the channels between engines. The abstract obstructs
+M1 to M7 over the whole block, which covers the four memories, and its M8
+supply straps are those of the new grid.
+
+.. list-table:: Pins of release 1.7 by edge, from the south or west end (run r51)
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Span (um)
+   * - West, slice 1 (south half)
+     - IB inputs 162, outputs 164
+     - M4, M6
+     - 4.24 to 85.36
+   * - West, slice 0 (north half)
+     - IB inputs 162, outputs 164
+     - M4, M6
+     - 87.42 to 168.59
+   * - East, slice 1 and slice 0
+     - Ethernet, as the west edge
+     - M4, M6
+     - the same spans
+   * - South
+     - register port 85, then ``clk_core``, then scan and ``rst_core_n`` 35
+     - M5
+     - 64.62 to 113.34, 116.652, 120.35 to 168.25
+   * - North
+     - none
+     -
+     -
+
+.. list-table:: Release 1.7 against release 1.6 at the chip's interface (run r51)
+   :header-rows: 1
+
+   * - Item
+     - Release 1.6
+     - Release 1.7
+   * - Site
+     - 185.652 x 217.080 um, portrait
+     - 233.280 x 172.800 um, landscape
+   * - Memories
+     - 4 x ``fakeram7_256x256``, rows at the north and south edges
+     - 4 x ``fakeram7_256x256``, two columns 27 um in from the link edges
+   * - ``clk_core``, ``clk_reg``, scan shift, port budgets
+     - 1 GHz, 100 MHz, 100 MHz; IB 470 ps, Ethernet 590 ps, register port and scan 4 ns
+     - the same
+   * - Clock insertion at SS, mean of the core's registers
+     - 265.4 ps (skew 35.6 ps)
+     - 247.5 ps (skew 47.5 ps)
+   * - Clock insertion at FF, mean
+     - 171.4 ps (skew 21.8 ps)
+     - 157.4 ps (skew 36.9 ps)
+   * - Memory clock pins against the flops' mean at SS
+     - +2.3 to +10.1 ps
+     - -5.1 to +8.4 ps
+   * - Sign-off power at full load
+     - 97.58 mW (standard cells 38.988)
+     - 96.74 mW (standard cells 38.045, memories 58.70 as sign-off adds them)
+   * - Idle power of the standard cells (project's report)
+     - 3.575 mW, 9.0% of full load
+     - 2.957 mW, 7.7% of full load
+   * - Static IR drop with ideal supplies on the M9 pins
+     - 0.866% on the worse rail
+     - 0.876% on the worse rail
+
+The memory power to budget stays the limits' 11.8 mW for each memory, 47.2
+mW for the four, beside the standard cells' 38.045 mW. The chip's grid may
+drop at most 2.12% of the supply up to the block's pins.
+
+The scan chains keep their ports, clocks, lengths and parities (16 chains,
+15,854 flops, chain 15 on ``clk_reg`` with 600), and their order is new, so
+the test program takes release 1.7's scan order from
+``build/release_1.7/chains/``. The spares follow release 1.3's plan in the
+new outline: 131 groups of 16 cells, none used, every kind within 18 um of
+every cell (17.44 um at worst, run r51). The views of ``make handoff-1.7``
+(GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) are written from the 1
+GHz constraints, each corner's timing view in a session of its own, and
+checked against the layout.
 
 Release 1.6
 -----------

@@ -2481,3 +2481,80 @@ and ``scripts/compare_abstracts.py --order`` holds its pins to release
 1.6's names, directions, layers, edges and order. CI adds release 1.7's
 RTL checks and its testbench with the patch to release 1.6's steps, within
 70 minutes in all.
+
+Outcome
+~~~~~~~
+
+The split plan went to detailed routing after the three plans had been
+judged at placement and global routing (runs r47 to r49), and the first
+layout of the release's flow closed 1 GHz, so no second attempt was needed
+(run r50). The output queue patch went in before that layout, after the
+plan's reading showed how far release 1.6's ready inputs fell from
+placement to sign-off. The worst path is now an Ethernet data input into
+its ingress buffer, whose two hold cells (148 ps) dominate it, and no ready
+input is among the fifteen worst paths at sign-off.
+
+Sign-off of release 1.7 against release 1.6 (runs r51 and r42):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.6
+     - Release 1.7
+   * - Die, height and aspect
+     - 185.652 x 217.080 um, 40,301 um2, 0.86:1
+     - 233.280 x 172.800 um, 40,311 um2, 1.35:1
+   * - Starting utilization (project's report)
+     - 53%
+     - 53.2%
+   * - Setup at SS / TT / FF, functional (ps)
+     - +12.1 / +116.0 / +172.9
+     - +27.7 / +132.1 / +183.6
+   * - Hold at SS / TT / FF, functional (ps)
+     - +31.8 / +20.9 / +8.9
+     - +33.0 / +18.5 / +8.6
+   * - Shift setup at SS, hold at FF (ps)
+     - +745.2, +9.3
+     - +778.8, +7.2
+   * - Worst setup path
+     - ``eth_tx0_ready`` into ``slot_count[3]``
+     - ``eth_rx1_desc[98]`` into ``head_data[98]``
+   * - Standard-cell power at full load (goal 43.0 mW)
+     - 38.988 mW
+     - 38.045 mW
+   * - Idle power, gated flops (project's report)
+     - 9.0%, 99.0%
+     - 7.7%, 99.0%
+   * - Vt mix (SLVT / LVT / RVT)
+     - 8.3% / 16.8% / 74.9%
+     - 3.1% / 10.7% / 86.2%
+   * - Hold buffers
+     - 1,009
+     - 1,034
+   * - Cells placed / synthesized, cell area (um2)
+     - 67,181 / 46,946, 11,419
+     - 66,223 / 46,790, 11,502
+   * - Wire, vias
+     - 757,958 um, 867,161
+     - 767,321 um, 784,522
+   * - Clock latency at SS (mean), skew
+     - 269.5 ps, 35.1 ps
+     - 248.9 ps, 48.9 ps
+   * - Static IR drop, worse rail
+     - 0.866%
+     - 0.876%
+   * - Latency, alternating-bank rate, same-bank burst
+     - 7 cycles, 100%, 14
+     - 7 cycles, 100%, 14
+
+Against the plan: the standard cells burn 38.045 mW, below the estimate of
+39 to 41 mW, as the wire grew only 1.2% over release 1.6's; idle power is
+7.7%, under the estimate of 9%; the hold buffers are 1,034, near release
+1.6's 1,009; SLVT fell to 3.1%, under the estimate of 5 to 10%, since repair
+had more slack to work with; the latency fell to 248.9 ps, but the skew of
+48.9 ps is near the plan's bound of 50 ps, from the trunk's reach to the
+strips; and the IR drop is 0.876%, within the estimate. The clock-spacing
+measure finds no trunk place beside the supply grid, so neither attempt of
+the plan was needed. The one listed place is the root's via at the clock's
+block pin, 59 nm from a scan input's wire against 64 nm (finding K2).

@@ -143,3 +143,215 @@ SIGNOFF PASS, 29 passed, in 38 min 44 s:
     PASS  drc          3 of 3 items passed, 2230 s
     PASS  goals        4 of 4 items passed, 0 s
     SIGNOFF PASS qpx_engine_r17: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Release 1.7 against release 1.6, from the record runs (r51 and r42) and
+the project's reports on the same layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.6
+     - Release 1.7
+   * - Die, aspect, starting utilization
+     - 185.652 x 217.080 um, 0.86:1, 53%
+     - 233.280 x 172.800 um, 1.35:1, 53.2%
+   * - Setup at SS / TT / FF, functional (ps)
+     - +12.1 / +116.0 / +172.9
+     - +27.7 / +132.1 / +183.6
+   * - Hold at SS / TT / FF, functional (ps)
+     - +31.8 / +20.9 / +8.9
+     - +33.0 / +18.5 / +8.6
+   * - Setup at SS, hold at FF, shift (ps)
+     - +745.2, +9.3
+     - +778.8, +7.2
+   * - Worst setup path, dominating stage
+     - ``eth_tx0_ready`` into ``slot_count[3]`` (+12.1), queue state logic
+     - ``eth_rx1_desc[98]`` into ``head_data[98]`` (+27.7), two hold cells on
+       the input (148 ps of 270)
+   * - Cells placed / synthesized, cell area (um2)
+     - 67,181 / 46,946, 11,418.7
+     - 66,223 / 46,790, 11,502.3
+   * - Vt mix SLVT / LVT / RVT
+     - 8.3% / 16.8% / 74.9%
+     - 3.1% / 10.7% / 86.2%
+   * - Standard-cell power at full load (goal 43.0 mW)
+     - 38.988 mW
+     - 38.045 mW
+   * - Sign-off ``power_mw``, of it ``macro_power_mw``
+     - 97.58, 58.59 mW
+     - 96.74, 58.70 mW
+   * - Idle power, gated flops (project's report)
+     - 9.0% (3.575 of 39.549 mW), 99.0%
+     - 7.7% (2.957 of 38.446 mW), 99.0%
+   * - Hold buffers (project's count)
+     - 1,009
+     - 1,034
+   * - Wire, vias
+     - 757,958 um, 867,161
+     - 767,321 um, 784,522
+   * - Die above capacity at global routing, tightest spot
+     - 2.3%, 120%
+     - 0.7%, 112% over the north-west memory's west edge
+   * - Clock latency at SS (mean of registers), skew
+     - 269.5 ps, 35.1 ps
+     - 248.9 ps, 48.9 ps
+   * - Static IR drop, worst rail
+     - 0.866%
+     - 0.876%
+   * - Router and DRC violations
+     - 0, 0
+     - 0, 0
+
+Unit slack on the routed netlist (layout tool's timer, SS): slow-path
+decision +155.4, output formatting +48.5, translate +29.7, context loop
++28.7, lock buffer +226.7, arbiter +121.1, ingress buffers +22.4, output
+queues +29.7 (a ring count), register port +772.3 ps; memory address +98.8,
+write data +47.3, enables +235.6 and read data +423.2 ps. No ready input is
+among the fifteen worst paths of sign-off's SS report, whose worst is the
+Ethernet data input above, so the ready inputs end above +27.7 ps, against
+the plan mark of +15 ps (finding K5). At placement the port-path report
+read the Ethernet ready input at +27.2 ps, against +23.5 ps in the trial
+without the patch.
+
+The clock-spacing measure, now without an allowance for vias beside the
+supply grid, found 5,486 places below the rule on 356 nets, all on pieces
+that the router tapers at cell pins, and one via of the root next to the
+clock's block pin:
+
+.. code-block:: none
+
+    Worst places of via/signal (1), gap and rule in um, at the gap's centre:
+      M6 0.059 < 0.064 at (116.7000, 0.1120): clk_core via VIA56 taper to scan_in[0] (wiring), own pin 1.258 um away
+    PASS clock_spacing: 5486 places below the rule on 356 nets, 5486 of allowed kinds
+
+No place lies beside the supply grid, so the two attempts of the plan at
+finding K2 were not run. The outline report and the abstract comparison
+were each seen to fail on bad inputs. ``make release-1.7-outline-fails``
+ran the outline report on release 1.6's layout and on release 1.7's
+floorplan before the scan swap:
+
+.. code-block:: none
+
+    outline_1.6/outline.rpt:FAIL height 217.080 um, at most 173
+    outline_1.6/outline.rpt:FAIL aspect 0.855:1 (width over height), landscape and at most 1.4:1
+    outline_1.6/outline.rpt:FAIL starting utilization 97.4 % (standard cells and macros over the core), target 53 +- 1.5 %
+    outline_unswapped/outline.rpt:FAIL starting utilization 49.9 % (standard cells and macros over the core), target 53 +- 1.5 %
+
+The 97.4% counts the filler cells of a final layout; the report is meant
+for a floorplan. ``compare_abstracts.py --order`` failed on copies of
+release 1.7's LEF with two pins' shapes swapped, one pin moved to M6 and one
+pin's direction changed:
+
+.. code-block:: none
+
+    west edge: 652 pins against 652, order differs first at ib_rx0_desc[1]
+    pin ib_rx0_desc[0] on ['M6'] against ['M4']
+    pin ib_rx0_desc[0] DIRECTION OUTPUT against INPUT
+
+``make handoff-1.7`` passed every view check, and its LEF keeps release
+1.6's pins:
+
+.. code-block:: none
+
+    PASS abstract: 1427 pins of build/handoff_1.7/qpx_engine.lef keep the directions, layers, edges and order of build/handoff_1.6/qpx_engine.lef (east 652, south 121, west 652)
+
+Run r52: design-rule draws
+--------------------------
+
+From the first layout that looked closed, ``signoff run
+signoff/qpx_engine_r17.toml --only drc --seed N -j 2`` drew 87 of the 432
+windows a draw, two draws at a time beside the record run and the clean
+run, 23 to 29 minutes each. Seeds 1 to 12, 14 and 16 all passed; the draws
+of seeds 13, 15 and 18 were stopped unfinished at the landing and are not
+counted. With the record run's default draw they cover 288 of the 432
+windows (``runs/drc_coverage_1.7.txt``). The last five counted draws added
+7, 2, 6, 3 and 3 windows, so the stopping rule of five draws in a row
+without a new window was not reached, and release 1.6's draws did not go
+on (finding K4).
+
+Run r53: clean run of make signoff
+----------------------------------
+
+``make signoff`` ran from a clean checkout of 241ba1e on an empty build
+folder, from 06:05:18 to 08:42:11, and exited with code 0 after 9,413 s (2 h
+37 min). It started two hours into the working session, once the layout
+and record of release 1.7 were committed, not within its first 30 minutes
+as finding K1 asks. The time of each step, from
+``build/reports/signoff_steps.txt``:
+
+.. code-block:: none
+
+    layouts 1.0 1.2 173.97 s, exit 0
+    layouts 1.1 1.3 45.10 s, exit 0
+    layouts 1.4 1.5 187.29 s, exit 0
+    layout 1.6 183.83 s, exit 0
+    layout 1.7 167.80 s, exit 0
+    chains and spares 26.96 s, exit 0
+    hand-off views 635.24 s, exit 0
+    sign-off qpx_engine_r16 2633.00 s, exit 0
+    sign-off qpx_engine_r17 2712.85 s, exit 0
+    reports 4291.34 s, exit 0
+    sign-off qpx_engine 2178.11 s, exit 0
+    sign-off qpx_engine_eco1 2222.44 s, exit 0
+    sign-off qpx_engine_r12 1719.45 s, exit 0
+    sign-off qpx_engine_r13 1725.03 s, exit 0
+    sign-off qpx_engine_r14 1814.45 s, exit 0
+    sign-off qpx_engine_r15 1966.74 s, exit 0
+    lanes 8627.13 s, exit 0
+
+Every layout came back at the checksums of its record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - DEF
+     - Netlist
+     - Sign-off with ``--release``
+   * - 1.0
+     - 3141589d
+     - f3d4afa4
+     - SIGNOFF PASS, 29 passed
+   * - 1.1
+     - 1a7c4e92
+     - 7bf18445
+     - SIGNOFF PASS, 30 passed
+   * - 1.2
+     - fca8a084
+     - 52e618e2
+     - SIGNOFF PASS, 30 passed
+   * - 1.3
+     - 2bb63b78
+     - 623cfaa8
+     - SIGNOFF PASS, 30 passed
+   * - 1.4
+     - 6ad5b989
+     - c4849c36
+     - SIGNOFF PASS, 30 passed
+   * - 1.5
+     - bd376a06
+     - 42ac4a32
+     - SIGNOFF PASS, 30 passed
+   * - 1.6
+     - 377c20d9
+     - 9914f236
+     - SIGNOFF PASS, 30 passed
+   * - 1.7
+     - 2a46726d
+     - ea75dac8
+     - SIGNOFF PASS, 30 passed
+
+Release 1.7's release run passed lock 3 of 3, frozen 2 of 2, goals 4 of 4,
+record 23 of 23 and LVS 7 of 7, with nothing open. The reports of the eight
+releases and the chain of hand-off views passed in their own lanes, beside
+the sign-off runs, and ended well before them. The lanes held the load near
+16 to 23 on the machine's 15 threads while CI and a design-rule draw ran
+beside them, and the sign-off runs took 29 to 45 minutes each.
+
+Run r54: CI
+-----------
+
+``.ci/run`` from a clean checkout of 241ba1e with an empty home folder and
+only ``PATH`` and ``FLOW_HOME`` set, at a lower priority beside the clean
+run, took 2,514 s (22 passed, 0 failed), within the 70 minutes allowed.

@@ -480,3 +480,83 @@ stage.
      - not run
      - 11,419
      - release_1.6.rst
+   * - r47
+     - 734a1c4 (files), trial
+     - release 1.7 trial, split plan: placement, tree, global routing
+     - +23.5 placed, +22.8 routed globally
+     - 0
+     - not reported
+     - none, 0.0% above capacity
+     - not routed
+     - not reported
+     - release_1.7.rst
+   * - r48
+     - 734a1c4 (files)
+     - facing plan through global routing
+     - -149.6 placed, -298.7 routed globally
+     - not reported
+     - not reported
+     - none, 23.8% above capacity
+     - not routed
+     - not reported
+     - release_1.7.rst
+   * - r49
+     - 734a1c4 (files)
+     - outward plan through global routing
+     - -259.9 placed, -113.3 routed globally
+     - not reported
+     - not reported
+     - none, 28.1% above capacity
+     - not routed
+     - not reported
+     - release_1.7.rst
+   * - r50
+     - 734a1c4
+     - release 1.7 layout to GDS with the spares
+     - +22.3 (layout tool)
+     - 0
+     - +12.0 (layout tool)
+     - 0
+     - 0 (router)
+     - 11,502
+     - release_1.7.rst
+   * - r51
+     - 734a1c4
+     - reports, hand-off views and record run (SIGNOFF PASS, 29 passed)
+     - +27.7
+     - 0
+     - +7.2 (FF, shift)
+     - 0
+     - 0
+     - 11,502
+     - release_1.7.rst
+   * - r52
+     - 734a1c4
+     - design-rule draws, seeds 1 to 12, 14 and 16
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - release_1.7.rst
+   * - r53
+     - 241ba1e, clean checkout
+     - ``make signoff``: eight releases to GDS, sign-off with --release, reports and hand-off views in lanes; exit 0 after 9,413 s
+     - +27.7
+     - 0
+     - +7.2 (FF, shift)
+     - 0
+     - 0
+     - 11,502
+     - release_1.7.rst
+   * - r54
+     - 241ba1e, clean checkout
+     - CI (``.ci/run``) with the release 1.7 steps, 2,514 s
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 11,502
+     - release_1.7.rst
