@@ -1277,10 +1277,10 @@ found R1 to R13, and the plan in the specification is the revised one.
        release 1.5 nor release 1.6.
      - moderate
      - Not met. Release 1.7's draws started from its first closed
-       layout, two at a time: seeds 1 to 12, 14 and 16 pass and, with the
-       default draw, cover 288 of 432 windows; the last five added 7, 2, 6,
-       3 and 3 windows. Release 1.6's draws did not go on
-       (``runs/drc_coverage_1.7.txt``).
+       layout: seeds 1 to 20 pass and, with the default draw, cover 316 of
+       432 windows; the last five added 2, 7, 7, 5 and 3 windows. Release
+       1.6's draws went on with seed 19 (passed, 299 of 418 windows)
+       (``runs/drc_coverage_1.7.txt``, ``runs/drc_coverage_1.6.txt``).
      - drc draws, run r52
    * - K5
      - Release 1.6's worst path is the Ethernet ready input at +12.1 ps,

@@ -262,13 +262,16 @@ Run r52: design-rule draws
 From the first layout that looked closed, ``signoff run
 signoff/qpx_engine_r17.toml --only drc --seed N -j 2`` drew 87 of the 432
 windows a draw, two draws at a time beside the record run and the clean
-run, 23 to 29 minutes each. Seeds 1 to 12, 14 and 16 all passed; the draws
-of seeds 13, 15 and 18 were stopped unfinished at the landing and are not
-counted. With the record run's default draw they cover 288 of the 432
-windows (``runs/drc_coverage_1.7.txt``). The last five counted draws added
-7, 2, 6, 3 and 3 windows, so the stopping rule of five draws in a row
-without a new window was not reached, and release 1.6's draws did not go
-on (finding K4).
+run, 23 to 29 minutes each, and then seven at a time on the free
+machine after the clean run. Seeds 1 to 20 all passed; the first draws of
+seeds 13, 15 and 18 were stopped unfinished while the clean run needed the
+threads and were drawn again. With the record run's default draw they
+cover 316 of the 432 windows (``runs/drc_coverage_1.7.txt``). The last five
+draws added 2, 7, 7, 5 and 3 windows, so the stopping rule of five draws in
+a row without a new window was not reached. Release 1.6's draws went on
+with seed 19, which passed and added 3 windows, 299 of 418
+(``runs/drc_coverage_1.6.txt``); its stopping rule was not reached either
+(finding K4).
 
 Run r53: clean run of make signoff
 ----------------------------------

@@ -532,7 +532,7 @@ stage.
      - release_1.7.rst
    * - r52
      - 734a1c4
-     - design-rule draws, seeds 1 to 12, 14 and 16
+     - design-rule draws, seeds 1 to 20 of release 1.7 and seed 19 of release 1.6
      - not run
      - not run
      - not run

@@ -88,7 +88,7 @@ configurations of releases 1.0 to 1.6 gave SIGNOFF PASS with `--release`
 | Hold buffers | plan: at most 2,196 | 1,034 | 1,009 | power-groups report |
 | Spares | release 1.3's plan, R = 18 um | 131 groups; every kind within R (17.44 um at worst) | 138 groups, within R | spare report |
 | Clock tree's spacing rule | no trunk place below it (finding K2) | met: no via or wire beside the supply grid; one pin taper listed, the root's via at the clock pin | 4 trunk vias below it | clock-spacing report |
-| DRC, LVS | no violation beyond a stock block's; draws to the stopping rule | 0 router and 0 DRC violations; LVS clean; 15 draws pass and cover 288 of 432 windows; stopping rule not reached | 0 and 0 | record run, drc draws |
+| DRC, LVS | no violation beyond a stock block's; draws to the stopping rule | 0 router and 0 DRC violations; LVS clean; 21 draws pass and cover 316 of 432 windows; stopping rule not reached | 0 and 0 | record run, drc draws |
 
 ### Release 1.6, one 256x256 memory per bank
 
@@ -398,12 +398,13 @@ Open items and known limits:
   row, so their tops stand 24 nm beyond the core edge, inside the die's
   margin; the floorplan script does not check a macro's placed origin
   (design review, R4).
-- Release 1.7's layout has fifteen design-rule draws, the default one and
-  seeds 1 to 12, 14 and 16, all passing, which cover 288 of its 432 windows
+- Release 1.7's layout has twenty-one design-rule draws, the default one
+  and seeds 1 to 20, all passing, which cover 316 of its 432 windows
   ([runs/drc_coverage_1.7.txt](runs/drc_coverage_1.7.txt), run r52). The
   stopping rule of five draws in a row without a new window was not
-  reached (the last five added 7, 2, 6, 3 and 3 windows), and release 1.6's
-  draws did not go on beyond seed 18 (finding K4, not met).
+  reached (the last five added 2, 7, 7, 5 and 3 windows). Release 1.6's
+  draws went on with seed 19, which passed, for 299 of 418 windows; its
+  stopping rule was not reached either (finding K4, not met).
 
 - Release 1.6's clock tree has four trunk vias below its spacing rule,
   which the router tapered: two M6 to M7 vias of leaf nets 62 nm from the
@@ -431,11 +432,12 @@ Open items and known limits:
   gives the 256x256 the 256x128's energy an access, so that part is 11.39 mW
   against release 1.5's 22.76 mW; the difference is no saving, and the
   comparable figures are the standard cells and 47.2 mW of memories.
-- Release 1.6's layout has nineteen design-rule draws, the default one
-  and seeds 1 to 18, all passing, which cover 296 of its 418 windows
-  ([runs/drc_coverage_1.6.txt](runs/drc_coverage_1.6.txt), run r43). The
-  stopping rule of five draws in a row without a new window was not
-  reached; every draw but one still added windows (seed 18 five).
+- Release 1.6's layout has twenty design-rule draws, the default one
+  and seeds 1 to 19, all passing, which cover 299 of its 418 windows
+  ([runs/drc_coverage_1.6.txt](runs/drc_coverage_1.6.txt), runs r43 and
+  r52). The stopping rule of five draws in a row without a new window was
+  not reached; every draw but one still added windows (seeds 18 and 19
+  five and three).
 
 - Release 1.5's own testbench has no test named for a READ at d = 1
   between halves of different MTUs. Release 1.6's test `read_steps` covers
