@@ -1241,10 +1241,14 @@ found R1 to R13, and the plan in the specification is the revised one.
        checkout of 241ba1e on an empty build folder it exited with code 0
        after 9,413 s (2 h 37 min): eight SIGNOFF PASS with ``--release``,
        every layout at its recorded checksums, the reports lane 4,291 s
-       and the views lane 635 s. It started two hours into its session,
-       once release 1.7's layout and record were committed, not within the
-       first 30 minutes.
-     - clean run, run r53
+       and the views lane 635 s; that run started two hours into its
+       session. From a clean checkout of 3431d8b, which holds release
+       1.7's layout and record, it started in the first minute of its
+       session and exited with code 0 after 10,260 s (2 h 51 min), with
+       the same eight verdicts and checksums, the reports lane 4,592 s and
+       the views lane 784 s. A run started four minutes into an earlier
+       session (r57) was ended by the machine's shutdown in its lanes.
+     - clean runs, runs r53 and r58 (r57 stopped)
    * - K2
      - Release 1.6 has four clock trunk vias below the spacing rule, and no
        router setting or reroute was tried.

@@ -2558,3 +2558,10 @@ strips; and the IR drop is 0.876%, within the estimate. The clock-spacing
 measure finds no trunk place beside the supply grid, so neither attempt of
 the plan was needed. The one listed place is the root's via at the clock's
 block pin, 59 nm from a scan input's wire against 64 nm (finding K2).
+
+The clean run of ``make signoff`` from 3431d8b, which holds this layout
+and its record, started in the first minute of its session and exited with
+code 0 after 10,260 s, about 2 h 51 min against the plan's 3 h 20 min:
+eight SIGNOFF PASS with ``--release``, every layout at its recorded
+checksums, the reports lane 4,592 s and the views lane 784 s, both within
+the lanes' 9,335 s (run r58).

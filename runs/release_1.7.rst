@@ -358,3 +358,134 @@ Run r54: CI
 ``.ci/run`` from a clean checkout of 241ba1e with an empty home folder and
 only ``PATH`` and ``FLOW_HOME`` set, at a lower priority beside the clean
 run, took 2,514 s (22 passed, 0 failed), within the 70 minutes allowed.
+
+Run r55: CI of 3431d8b on the CI host
+-------------------------------------
+
+The project's CI of 3431d8b ran ``.ci/run`` and stopped after 1,894 s with
+exit code 1. In ``release-1.3-ci``, sign-off's frozen check of release 1.3
+could not write its files::
+
+    ERROR frozen       0 of 1 items passed, 49 s
+            error run: openroad exited with 1: Error: error writing "file4": no space left on device
+    OSError: [Errno 28] No space left on device
+
+The cause was the disk, not the design: the working session had left about
+100 GB of build folders (layouts, clean runs and design-rule draws) under
+``/var/cache`` on a disk of about 120 GB, and CI's own build folder needs
+about 10.3 GiB (runs r56 and r59). Those folders were deleted before the
+next hand-in, and ``.ci/run`` now prints the free space of its disk
+against that need before it starts (999be2c).
+
+Run r56: CI of 3431d8b
+----------------------
+
+``.ci/run`` from a clean clone of 3431d8b with an empty home folder and only
+``PATH`` and ``FLOW_HOME`` set, at a lower priority beside the clean run r57,
+passed: 22 passed, 0 failed, exit code 0, 3,072 s. Its build folder,
+measured each minute, reached 10,810,064 KB (10.3 GiB).
+
+Run r57: clean run of make signoff, stopped
+-------------------------------------------
+
+``make signoff`` from a clean clone of 3431d8b on an empty build folder
+started at 09:59:07, four minutes into its working session. Its layouts, the
+chains and spares and the hand-off views ended with exit code 0 (layouts 1.0
+and 1.2 171.50 s, 1.1 and 1.3 58.67 s, 1.4 and 1.5 213.94 s, layout 1.6
+248.86 s, layout 1.7 195.89 s, chains and spares 35.89 s, hand-off views
+668.03 s). The machine was shut down at about 11:25 while the sign-off runs
+and the reports ran in their lanes, which ended the run and deleted its
+build folder: it has no exit code and no total time.
+
+Run r58: clean run of make signoff
+----------------------------------
+
+``make signoff`` ran from a clean clone of 3431d8b on an empty build
+folder, with an empty home folder and only ``PATH`` and ``FLOW_HOME`` set,
+from 11:39:30 to 14:30:30, and exited with code 0 after 10,260 s (2 h 51
+min). It started in the first minute of its working session, on the
+commit that holds release 1.7's layout and record, as finding K1 asks, and
+the records were written while it ran. CI (run r59) ran beside it for its
+first hour; the load was 4 to 29 on the machine's 15 threads with CI and
+11 to 21 after it. The build folder reached 43,898,108 KB (41.9 GiB). The
+time of each step, from ``build/reports/signoff_steps.txt``:
+
+.. code-block:: none
+
+    layouts 1.0 1.2 203.72 s, exit 0
+    layouts 1.1 1.3 60.38 s, exit 0
+    layouts 1.4 1.5 222.24 s, exit 0
+    layout 1.6 206.77 s, exit 0
+    layout 1.7 189.55 s, exit 0
+    chains and spares 41.68 s, exit 0
+    hand-off views 784.06 s, exit 0
+    sign-off qpx_engine_r16 3234.34 s, exit 0
+    sign-off qpx_engine_r17 3331.48 s, exit 0
+    reports 4592.01 s, exit 0
+    sign-off qpx_engine 1788.49 s, exit 0
+    sign-off qpx_engine_eco1 1861.30 s, exit 0
+    sign-off qpx_engine_r12 1714.79 s, exit 0
+    sign-off qpx_engine_r13 1709.64 s, exit 0
+    sign-off qpx_engine_r14 2074.37 s, exit 0
+    sign-off qpx_engine_r15 2432.07 s, exit 0
+    lanes 9334.59 s, exit 0
+
+Every layout came back at the checksums of its record (first eight hex
+digits of the MD5 sum of ``final/qpx_engine.def`` and ``.v``), and every
+configuration gave SIGNOFF PASS with ``--release``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - DEF
+     - Netlist
+     - Sign-off with ``--release``
+   * - 1.0
+     - 3141589d
+     - f3d4afa4
+     - SIGNOFF PASS, 29 passed
+   * - 1.1
+     - 1a7c4e92
+     - 7bf18445
+     - SIGNOFF PASS, 30 passed
+   * - 1.2
+     - fca8a084
+     - 52e618e2
+     - SIGNOFF PASS, 30 passed
+   * - 1.3
+     - 2bb63b78
+     - 623cfaa8
+     - SIGNOFF PASS, 30 passed
+   * - 1.4
+     - 6ad5b989
+     - c4849c36
+     - SIGNOFF PASS, 30 passed
+   * - 1.5
+     - bd376a06
+     - 42ac4a32
+     - SIGNOFF PASS, 30 passed
+   * - 1.6
+     - 377c20d9
+     - 9914f236
+     - SIGNOFF PASS, 30 passed
+   * - 1.7
+     - 2a46726d
+     - ea75dac8
+     - SIGNOFF PASS, 30 passed
+
+Release 1.7's release run passed lock 3 of 3, frozen 2 of 2, goals 4 of 4,
+record 23 of 23 and LVS 7 of 7, with nothing open, and gave the record
+run's figures again: setup slack +27.652 ps at SS, hold slack +7.176 ps,
+standard-cell power at full load 38.045 mW, cell area 11,502 um2. The
+reports of the eight releases and the chain of hand-off views passed in
+their lanes and ended before the sign-off runs.
+
+Run r59: CI of 999be2c
+----------------------
+
+``.ci/run`` from a clean clone of 999be2c with an empty home folder and only
+``PATH`` and ``FLOW_HOME`` set, at a lower priority beside the clean run
+r58, printed ``CI: 119.0 GiB free on the disk of the checkout, about 10.3
+GiB needed`` and passed: 22 passed, 0 failed, exit code 0, 3,481 s, from
+11:39:48 to 12:37:49. Its build folder reached 10,810,008 KB (10.3 GiB).

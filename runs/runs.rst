@@ -560,3 +560,53 @@ stage.
      - not run
      - 11,502
      - release_1.7.rst
+   * - r55
+     - 3431d8b, the project's CI
+     - CI (``.ci/run``) stopped in ``release-1.3-ci`` after 1,894 s, exit 1: no space left on the disk
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - release_1.7.rst
+   * - r56
+     - 3431d8b, clean checkout
+     - CI (``.ci/run``), 3,072 s, 22 passed; build folder 10.3 GiB at most
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - release_1.7.rst
+   * - r57
+     - 3431d8b, clean checkout
+     - ``make signoff``: layouts, chains and hand-off views passed; stopped in the lanes by the machine's shutdown, no exit code
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - release_1.7.rst
+   * - r58
+     - 3431d8b, clean checkout
+     - ``make signoff``: eight releases to GDS, sign-off with --release, reports and hand-off views in lanes; exit 0 after 10,260 s
+     - +27.7
+     - 0
+     - +7.2 (FF, shift)
+     - 0
+     - 0
+     - 11,502
+     - release_1.7.rst
+   * - r59
+     - 999be2c, clean checkout
+     - CI (``.ci/run``), 3,481 s, 22 passed; build folder 10.3 GiB at most
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - release_1.7.rst

@@ -64,11 +64,12 @@ and from the design-rule draws (run r52). See
 those of its records (runs r42, r45).
 
 Release 1.7 is signed off: its release run inside the clean `make signoff`
-of 241ba1e ended in **SIGNOFF PASS**, 30 passed, with nothing open (lock 3
-of 3, frozen 2 of 2, goals 4 of 4, record 23 of 23, LVS 7 of 7, run r53).
-In the same clean run (9,413 s, exit code 0), on the same build, the
-configurations of releases 1.0 to 1.6 gave SIGNOFF PASS with `--release`
-(29, 30, 30, 30, 30, 30 and 30 passed).
+of 3431d8b ended in **SIGNOFF PASS**, 30 passed, with nothing open (lock 3
+of 3, frozen 2 of 2, goals 4 of 4, record 23 of 23, LVS 7 of 7, run r58),
+as it had in the clean run of 241ba1e (run r53). In the same clean run
+(10,260 s, exit code 0), on the same build, the configurations of releases
+1.0 to 1.6 gave SIGNOFF PASS with `--release` (29, 30, 30, 30, 30, 30 and 30
+passed).
 
 | Target | Requirement | Release 1.7 | Release 1.6 | Source |
 |---|---|---|---|---|
@@ -224,18 +225,23 @@ configuration and its record.
 | 1.7 | 241ba1e, with the layout of 734a1c4 | `signoff/qpx_engine_r17.toml` | `build/release_1.7/final/` | `make handoff-1.7` | [runs/release_1.7.rst](runs/release_1.7.rst) |
 
 Releases 1.0 to 1.6 stay buildable. Their RTL, testbench, constraints and
-flow scripts are frozen. `make signoff` from a clean checkout of 241ba1e
-with an empty build folder (run r53) rebuilt all eight layouts to the DEF
+flow scripts are frozen. `make signoff` from a clean checkout of 3431d8b
+with an empty build folder (run r58) rebuilt all eight layouts to the DEF
 and netlist checksums of their records (1.0: 3141589d and f3d4afa4; 1.1:
 1a7c4e92 and 7bf18445; 1.2: fca8a084 and 52e618e2; 1.3: 2bb63b78 and
 623cfaa8; 1.4: 6ad5b989 and c4849c36; 1.5: bd376a06 and 42ac4a32; 1.6:
 377c20d9 and 9914f236; 1.7: 2a46726d and ea75dac8), gave SIGNOFF PASS with
 `--release` on all eight configurations, the lock check included (29, 30,
 30, 30, 30, 30, 30 and 30 passed), passed every report and hand-off view,
-and exited with code 0 after 9,413 s (2 h 37 min, from 06:05 to 08:42). The
-builds took 13 min, and the sign-off runs, the reports (4,291 s) and the
-hand-off views (635 s) then ran in three lanes side by side for 8,627 s.
-Each step's time is in runs/release_1.7.rst (run r53).
+and exited with code 0 after 10,260 s (2 h 51 min, from 11:39 to 14:30),
+started in the first minute of its working session. The builds took 15
+min, and the sign-off runs, the reports (4,592 s) and the hand-off views
+(784 s) then ran in three lanes side by side for 9,335 s, with CI beside
+them for the first hour. Its build folder reached 41.9 GiB. Each step's
+time is in runs/release_1.7.rst (run r58). The clean run of 241ba1e (run
+r53) had given the same checksums and verdicts in 9,413 s; the one of
+3431d8b started in an earlier session (run r57) was ended by the machine's
+shutdown in its lanes and has no exit code.
 
 ## Using the repository
 
@@ -265,11 +271,17 @@ patched testbench in the simulator, and the memory wrapper's word-map test
 in both simulators. For release 1.7 it runs sign-off of the patched RTL and
 testbench, every test of the patched testbench in the simulator, and the
 memory clock checks on the model and four bad models. It ends with a line
-`N passed, N failed`. From a clean checkout of 241ba1e with an empty home
-folder and only `PATH` and `FLOW_HOME` set, `.ci/run` took 2,514 s, about
-42 minutes (22 passed, 0 failed), at a lower priority while the clean `make
-signoff` and a design-rule draw ran beside it (run r54). That is within the
-70 minutes allowed for CI with release 1.7.
+`N passed, N failed`. From a clean checkout of 999be2c with an empty home
+folder and only `PATH` and `FLOW_HOME` set, `.ci/run` took 3,481 s, about
+58 minutes (22 passed, 0 failed), at a lower priority while the clean `make
+signoff` ran beside it and held the load near 14 to 23 on the machine's 15
+threads (run r59); on 3431d8b it took 3,072 s (run r56), and on 241ba1e,
+beside the clean run and a design-rule draw, 2,514 s (run r54). That is
+within the 70 minutes allowed for CI with release 1.7. CI's build folder
+reaches about 10.3 GiB (runs r56 and r59), and `.ci/run` first prints the
+free space of its disk against that need: the project's CI of 3431d8b
+stopped after 1,894 s on a full disk, filled by build folders that a
+working session had left on the machine (run r55).
 
 | Target | What it does |
 |---|---|
@@ -376,9 +388,6 @@ hand).
 
 Open items and known limits:
 
-- The clean `make signoff` of 241ba1e (run r53) started two hours into
-  its working session, once release 1.7's layout and record were
-  committed, not within the first 30 minutes that finding K1 asks.
 - Release 1.7's clock-spacing measure finds no trunk place beside the
   supply grid, but its cause, the router holding a tapered via of a rule
   net to the default spacing, was not removed: the layout simply has no
@@ -404,7 +413,9 @@ Open items and known limits:
   stopping rule of five draws in a row without a new window was not
   reached (the last five added 2, 7, 7, 5 and 3 windows). Release 1.6's
   draws went on with seed 19, which passed, for 299 of 418 windows; its
-  stopping rule was not reached either (finding K4, not met).
+  stopping rule was not reached either (finding K4, not met). The draws'
+  result folders were not kept, so a later draw's coverage can be merged
+  only with the windows listed in these files.
 
 - Release 1.6's clock tree has four trunk vias below its spacing rule,
   which the router tapered: two M6 to M7 vias of leaf nets 62 nm from the
