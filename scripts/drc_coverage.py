@@ -13,6 +13,9 @@ import xml.etree.ElementTree as ElementTree
 from eco_windows import drawn_window, read_def, window_grid
 
 WINDOW_NOTE = re.compile(r"ran on (\d+) of the die's (\d+) windows")
+EARLIER_DRAW = re.compile(r"draw (\S+): (\d+) windows, (\d+) new, (\d+) so far$")
+EARLIER_WINDOW = re.compile(r"window (\d+),(\d+) at [\d.]+ [\d.]+ um: (?:first drawn by (\S+), in (\d+) draws?|not drawn)$")
+EARLIER_TOTAL = re.compile(r"(\d+) of (\d+) windows drawn, (\d+) not drawn$")
 
 
 def file_digest(path):
@@ -110,19 +113,56 @@ def check_draw(folder, grid, def_digest):
     return squares, problems
 
 
+def read_earlier(path, header):
+    """Draw lines, first draws and draw counts of an earlier listing of this script on the same die."""
+    draws, first, times, total = [], {}, {}, None
+    with open(path) as handle:
+        lines = [line.rstrip("\n") for line in handle]
+    body = [line for line in lines if line and not line.startswith("#")]
+    if not body or body[0] != header:
+        raise ValueError(f"{path}: its die line is not '{header}'")
+    for number, line in enumerate(body[1:], 2):
+        draw, window, count = EARLIER_DRAW.match(line), EARLIER_WINDOW.match(line), EARLIER_TOTAL.match(line)
+        if draw:
+            draws.append(line)
+        elif window:
+            square = (int(window.group(1)), int(window.group(2)))
+            if window.group(3):
+                first[square] = window.group(3)
+                times[square] = int(window.group(4))
+        elif count and total is None:
+            total = (int(count.group(1)), int(count.group(2)))
+        else:
+            raise ValueError(f"{path}: line {number} of its listing is not understood: {line}")
+    if total is None or total[0] != len(first):
+        raise ValueError(f"{path}: its total line does not match its {len(first)} drawn windows")
+    return draws, first, times
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, help="DEF of the layout that was drawn")
     parser.add_argument("--drc", action="append", required=True, metavar="[LABEL=]FOLDER",
                         help="drc folder of a sign-off run, in the order of the draws")
+    parser.add_argument("--earlier", metavar="LISTING",
+                        help="an earlier listing of this script on the same die, whose draws come first")
     args = parser.parse_args()
 
     units, die, _, _ = read_def(args.def_path)
     width, height, columns, lines, step_x, step_y = window_grid(units, die)
     def_digest = file_digest(args.def_path)
-    print(f"die {width} x {height} um, {columns} x {lines} windows of {step_x:.3f} x {step_y:.3f} um")
+    header = f"die {width} x {height} um, {columns} x {lines} windows of {step_x:.3f} x {step_y:.3f} um"
+    print(header)
 
     first, times, bad = {}, {}, 0
+    if args.earlier:
+        try:
+            draws, first, times = read_earlier(args.earlier, header)
+        except (OSError, ValueError) as error:
+            print(f"earlier listing: FAILED: {error}")
+            return 1
+        for line in draws:
+            print(line)
     for argument in args.drc:
         label, _, folder = argument.partition("=")
         if not folder or os.sep in label:
