@@ -1281,11 +1281,11 @@ found R1 to R13, and the plan in the specification is the revised one.
        release 1.5 nor release 1.6.
      - moderate
      - Not met. Release 1.7's draws started from its first closed
-       layout: seeds 1 to 20 pass and, with the default draw, cover 316 of
-       432 windows; the last five added 2, 7, 7, 5 and 3 windows. Release
+       layout: seeds 1 to 48 pass and, with the default draw, cover 353 of
+       432 windows; the last five added 3, 1, 0, 1 and 1 windows. Release
        1.6's draws went on with seed 19 (passed, 299 of 418 windows)
        (``runs/drc_coverage_1.7.txt``, ``runs/drc_coverage_1.6.txt``).
-     - drc draws, run r52
+     - drc draws, runs r52 and r60
    * - K5
      - Release 1.6's worst path is the Ethernet ready input at +12.1 ps,
        below its plan mark of +15 ps.

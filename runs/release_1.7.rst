@@ -489,3 +489,20 @@ Run r59: CI of 999be2c
 r58, printed ``CI: 119.0 GiB free on the disk of the checkout, about 10.3
 GiB needed`` and passed: 22 passed, 0 failed, exit code 0, 3,481 s, from
 11:39:48 to 12:37:49. Its build folder reached 10,810,008 KB (10.3 GiB).
+
+Run r60: design-rule draws, seeds 21 to 48
+------------------------------------------
+
+On the layout of release 1.7 that the clean run r58 rebuilt (DEF 2a46726d),
+``signoff run signoff/qpx_engine_r17.toml --only drc --seed N -j 2`` drew
+seeds 21 to 48, seven at a time on two threads each, 31 to 37 minutes a
+draw, from 14:39 to 16:59. All 28 draws passed. The folders of the earlier
+draws had not been kept, so ``scripts/drc_coverage.py --earlier`` read the
+listing committed at 3431d8b (the default draw and seeds 1 to 20, run r52)
+as the first draws; ``make drc-coverage-earlier-fails`` showed it refusing
+a listing of another die, one with a line it does not understand and one
+without its total. The draws raised the coverage from 316 to 353 of the
+432 windows (``runs/drc_coverage_1.7.txt``), 0 to 4 new windows a draw; the
+last five added 3, 1, 0, 1 and 1, so the stopping rule of five draws in a
+row without a new window was not reached (finding K4). Release 1.6's draws
+did not go on in this session.

@@ -610,3 +610,13 @@ stage.
      - not run
      - not run
      - release_1.7.rst
+   * - r60
+     - 3431d8b, layout of 734a1c4
+     - design-rule draws, seeds 21 to 48 of release 1.7, all passing; 353 of 432 windows
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - release_1.7.rst

@@ -89,7 +89,7 @@ passed).
 | Hold buffers | plan: at most 2,196 | 1,034 | 1,009 | power-groups report |
 | Spares | release 1.3's plan, R = 18 um | 131 groups; every kind within R (17.44 um at worst) | 138 groups, within R | spare report |
 | Clock tree's spacing rule | no trunk place below it (finding K2) | met: no via or wire beside the supply grid; one pin taper listed, the root's via at the clock pin | 4 trunk vias below it | clock-spacing report |
-| DRC, LVS | no violation beyond a stock block's; draws to the stopping rule | 0 router and 0 DRC violations; LVS clean; 21 draws pass and cover 316 of 432 windows; stopping rule not reached | 0 and 0 | record run, drc draws |
+| DRC, LVS | no violation beyond a stock block's; draws to the stopping rule | 0 router and 0 DRC violations; LVS clean; 49 draws pass and cover 353 of 432 windows; stopping rule not reached | 0 and 0 | record run, drc draws (runs r52, r60) |
 
 ### Release 1.6, one 256x256 memory per bank
 
@@ -305,6 +305,7 @@ working session had left on the machine (run r55).
 | `make handoff-1.7` | the views of release 1.7 under `build/handoff_1.7/`, checked against its layout, with its LEF's pin directions, layers, edges and order compared with release 1.6's |
 | `make handoff`, `make handoff-1.3`, `make handoff-1.2`, `make handoff-1.1`, `make handoff-1.0` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of release 1.4 under `build/handoff/` (its LEF compared with release 1.3's), of release 1.3 under `build/handoff_1.3/`, of release 1.2 under `build/handoff_1.2/`, of release 1.1 under `build/handoff_1.1/` or of release 1.0 under `build/handoff_1.0/`, each checked against its layout |
 | `make signoff` | releases 1.0 and 1.2 built side by side, then 1.1 on 1.0 and 1.3 on 1.2, then 1.4 on 1.3 beside 1.5, then 1.6 and 1.7; then three lanes side by side: the sign-off command with `--release` on the eight configurations two at a time, each with the grade of its own flow, the reports and spare reports on the eight layouts, and the chain of hand-off views; every step's time in `build/reports/signoff_steps.txt` |
+| `make drc-coverage`, `make drc-coverage-earlier-fails` | the windows that the sign-off design-rule draws listed in `DRC_COVERAGE_RUNS` have covered, after an earlier listing of the same die named by `DRC_COVERAGE_EARLIER`; and the refusal of three bad earlier listings |
 | `make model` | the protocol and pipeline model checks (outside CI; needs Debian's `rumur`) |
 | `make picture`, `make picture-1.2`, `make picture-1.3`, `make picture-1.4`, `make picture-1.5`, `make picture-1.6`, `make picture-1.7` | the layout pictures of release 1.0, of release 1.2, of release 1.3, of release 1.4 with the fix's corner, of release 1.5, of release 1.6 and of release 1.7 (above), in `runs/` |
 
@@ -407,15 +408,15 @@ Open items and known limits:
   row, so their tops stand 24 nm beyond the core edge, inside the die's
   margin; the floorplan script does not check a macro's placed origin
   (design review, R4).
-- Release 1.7's layout has twenty-one design-rule draws, the default one
-  and seeds 1 to 20, all passing, which cover 316 of its 432 windows
-  ([runs/drc_coverage_1.7.txt](runs/drc_coverage_1.7.txt), run r52). The
-  stopping rule of five draws in a row without a new window was not
-  reached (the last five added 2, 7, 7, 5 and 3 windows). Release 1.6's
+- Release 1.7's layout has forty-nine design-rule draws, the default one
+  and seeds 1 to 48, all passing, which cover 353 of its 432 windows
+  ([runs/drc_coverage_1.7.txt](runs/drc_coverage_1.7.txt), runs r52 and
+  r60). The stopping rule of five draws in a row without a new window was
+  not reached (the last five added 3, 1, 0, 1 and 1 windows). Release 1.6's
   draws went on with seed 19, which passed, for 299 of 418 windows; its
-  stopping rule was not reached either (finding K4, not met). The draws'
-  result folders were not kept, so a later draw's coverage can be merged
-  only with the windows listed in these files.
+  stopping rule was not reached either (finding K4, not met). The folders
+  of seeds 1 to 20 were not kept, so the coverage of seeds 21 to 48 counts
+  from the committed listing (`scripts/drc_coverage.py --earlier`).
 
 - Release 1.6's clock tree has four trunk vias below its spacing rule,
   which the router tapered: two M6 to M7 vias of leaf nets 62 nm from the
