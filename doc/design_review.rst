@@ -178,8 +178,9 @@ model checks of ``make model`` (see *Model checking*).
        register side drops the acknowledge, and the request is still high
        when the core leaves reset.
      - moderate
-     - Stated in the interface: such a command is executed again after the
-       sweep, from the unchanged staging words.
+     - Stated in the interface: such a command runs again after the sweep,
+       from the unchanged staging words, only if the register side still
+       holds its request as the core leaves reset.
      - ``core_reset_sweep``
    * - M1
      - An RDMA READ between two halves with different MTUs advanced them by

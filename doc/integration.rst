@@ -522,7 +522,7 @@ insertion delay given under Clocks. Every input is driven by a
      - held at 0
    * - ``scan_out``
      - none
-     - not observed
+     - low
 
 .. list-table:: Scan shift mode (``shift``), both clocks at 100 MHz
    :header-rows: 1
@@ -619,8 +619,9 @@ Resets
 ------
 
 Both resets are asynchronous, active low, and pass a two-flop synchronizer in
-their own domain. No order between them is required. When both are asserted
-together, the engine starts as after a core reset.
+their own domain. When both are asserted, ``rst_core_n`` stays low until
+``rst_reg_n`` has been low for 4 ``clk_reg`` cycles, and the engine then
+starts as after a core reset.
 
 .. list-table::
    :header-rows: 1

@@ -325,7 +325,9 @@ the smaller one) takes the slow path, whatever its PSN: it leaves unchanged with
 offset between the halves must stay fixed while a connection runs, because a
 retransmitted request is mapped with it. If the halves advanced by different
 steps, a duplicate sent after the READ would be given the PSN of another
-request.
+request. The pair stays out of sequence for that requester until software
+installs it again. An install replaces both halves, including what requests
+of the other direction have changed since software read the pair.
 
 A resident response is rewritten as follows, with ``e = psn - S.npsn``:
 
@@ -394,15 +396,19 @@ has completed in the core.
    * - 0x0010 to 0x0017
      - ``READBACK0`` to ``READBACK7``
      - read
-     - the pair read by the last read command, in the layout of ``STAGE``;
-       no reset
+     - the pair read by the last read command, in the layout of ``STAGE``,
+       with no reset. Writes are ignored, with a normal acknowledge.
    * - 0x0018
      - ``STATUS``
      - read; bit 1 write one to clear
-     - bit 0: the core is busy with a command (as seen through the crossing);
-       bit 1 ``RESERVED_OP`` (from release 1.4): set by a write of
-       ``COMMAND`` with operation 3, cleared by a write of ``STATUS`` with
-       bit 1 set and by the register-side reset, kept through a core reset
+     - bit 0 is set while the core is busy with a command (as seen through
+       the crossing). It reads 1 only while the core runs a command that the
+       register side no longer waits for, that is one cut off by a register
+       reset or one run again after a core reset. Bit 1 is ``RESERVED_OP``
+       (from release 1.4). It is set by a write of ``COMMAND`` with
+       operation 3, cleared by a write of ``STATUS`` with bit 1 set and by
+       the register-side reset, and kept through a core reset. Bits 31:2
+       read 0 (bits 31:1 before release 1.4).
    * - other
      -
      - read/write
@@ -432,8 +438,9 @@ Where requests meet
    * - Case
      - Outcome
    * - Both input links of a slice carry descriptors of one pair
-     - Admitted one at a time, in an order that is free within a cycle; each
-       sees the context left by those admitted before it. Requests in the two
+     - Admitted one at a time. The order between the two links is free, and
+       each link keeps its own order. Each descriptor sees the context left
+       by those admitted before it. Requests in the two
        directions touch disjoint fields (``S.epsn``, ``T.npsn``), so only a
        response can see the order, through ``T.epsn`` and ``S.npsn``.
    * - Consecutive descriptors of one pair in one slice
@@ -474,28 +481,37 @@ all 256 rows of its four memories with zeros in 256 cycles, so a core reset
 tears down every pair and a read of any pair then returns zeros. Input ``ready`` rises no later than 270 cycles after the
 first edge at which ``rst_core_n`` is sampled high. A descriptor accepted at
 the first edge at which ready is high again is classified against the empty
-context (status 3). The register side is not reset. A register command that
-has reached the core, and whose acknowledge has not yet reached the register
-side, is executed again after the sweep from the unchanged ``STAGE`` words.
-When the core reset meets the acknowledge on its way to the register side,
-the write of ``COMMAND`` can be acknowledged and the command still runs again
-after the sweep. Such a rerun always comes before a command that the register
-side starts later, because the register side waits for the core to be idle.
-Software that resets the core therefore installs its pairs again only after
-the sweep, and then sees its own values.
+context (status 3), or against the result of a command that waited for the
+sweep, which is admitted first. The register side is not reset.
+
+A ``COMMAND`` write that still waits for its acknowledge when the sweep ends
+runs after the sweep, from the unchanged ``STAGE`` words. One acknowledged
+between the fall of ``rst_core_n`` and the end of the sweep ran before the
+reset, so the sweep clears its result (a read returns the pair as it was
+before the reset). It may also run once more after the sweep, from the same
+``STAGE`` words and without changing ``READBACK``. One acknowledged before
+``rst_core_n`` falls does not run again. A rerun always comes before a
+command that the register side starts later, because the register side waits
+for the core to be idle. Software that resets the core therefore installs its
+pairs again only after the sweep, and then sees its own values.
 
 Register-port reset (``rst_reg_n``). The minimum low time is 4 ``clk_reg``
 cycles. It clears the port state, ``COMMAND`` and, from release 1.4,
 ``STATUS`` bit 1, and ``reg_ack`` is low from
-the third ``clk_reg`` edge after ``rst_reg_n`` falls until the reset ends. The core keeps running: a command that the core has already
-taken completes there, and its acknowledge is discarded. After the reset, the
-port holds the next write of ``COMMAND`` (no ``reg_ack``) until the core is
-idle, so an old command can never acknowledge a new one. Other accesses are
-answered at once. ``STAGE`` and ``READBACK`` keep
-their contents.
+the third ``clk_reg`` edge after ``rst_reg_n`` falls until the reset ends.
+The core keeps running: a command that the core has already taken completes
+there, and its acknowledge is discarded. A ``COMMAND`` write cut off by the
+reset may or may not run in the core, and a cut read may leave ``READBACK``
+as it was, so software reads the pair back or repeats the command. A command
+cut off by a register reset is not run after a later core reset. After the
+reset, the port holds the next write of ``COMMAND`` (no ``reg_ack``) until
+the core is idle, so an old command can never acknowledge a new one. Other
+accesses are answered at once. ``STAGE`` and ``READBACK`` keep their
+contents.
 
-Both resets together. Each needs its own minimum length; the engine starts as
-after a core reset.
+Both resets together. Each needs its own minimum length, and ``rst_core_n``
+stays low until ``rst_reg_n`` has been low for 4 ``clk_reg`` cycles. The
+engine then starts as after a core reset.
 
 Scan
 ----
@@ -505,6 +521,5 @@ high the memories are neither read nor written. With ``scan_mode`` high the
 reset synchronizers are bypassed, so the reset pins act directly. Chains are
 stitched after placement, 15 on ``clk_core`` (``scan_in[14:0]``) and 1 on
 ``clk_reg`` (``scan_in[15]``). The RTL drives ``scan_out`` low and leaves
-``scan_in`` unread. In the netlist each ``scan_out`` follows the last flop of
-its chain, so in functional mode ``scan_out`` has no defined value and is not
-observed.
+``scan_in`` unread. In the netlist each ``scan_out`` is the end of its chain
+gated by ``scan_en``, so it is low in functional mode.

@@ -404,7 +404,9 @@ bypassed. Minimum lengths, from the interface document:
    * - ``rst_core_n``
      - 4 ``clk_core`` cycles
      - one edge to be sampled, two synchronizer stages, one gate latch phase
-       and one edge at the gated registers
+       and one edge at the gated registers. With ``rst_reg_n`` also low, it
+       lasts until ``rst_reg_n`` has been low for 4 ``clk_reg`` cycles, so
+       that the register side's request is low before the core leaves reset.
    * - ``rst_reg_n``
      - 4 ``clk_reg`` cycles
      - two synchronizer stages, and enough time for the core to see the
