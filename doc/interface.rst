@@ -466,17 +466,24 @@ Where requests meet
 Resets
 ------
 
-Both resets are asserted asynchronously at the port and pass a two-flop
-synchronizer in their own domain. All flops reset synchronously. Data
+Both resets are asserted asynchronously at the port and pass a synchronizer
+in their own domain, three flops for the core reset (two before release 1.8)
+and two for the register-port reset. All flops reset synchronously. Data
 registers (descriptor payloads, contexts, ``STAGE`` and ``READBACK``) have no
 reset.
 
 Core reset (``rst_core_n``). The minimum low time is 4 ``clk_core`` cycles.
 It clears every descriptor in the input buffers, the pipeline, the write-back
-buffer and the output queues. Every ``ready`` and ``valid`` of the descriptor
-links is low from the fourth edge after ``rst_core_n`` falls (the third when
-the first synchronizer stage samples the fall cleanly) until the end of the
-initialization sweep. A descriptor accepted before that is cleared. After the synchronized reset ends, each slice writes
+buffer and the output queues. Input ``ready`` is low from the third
+``clk_core`` edge after ``rst_core_n`` falls, and the reset reaches the logic
+at the fourth, so no descriptor is taken at an edge at which the logic
+behind its input is in reset. Output ``valid`` is low from the fourth edge.
+Both count from a clean first synchronizer sample, and come one edge later
+otherwise. They stay low until the end of the initialization sweep. A
+descriptor accepted before the reset reaches the logic is cleared. Before
+release 1.8 the reset reaches the logic at the third edge, while input
+``ready`` can still be high, and a descriptor taken at that edge is lost.
+After the synchronized reset ends, each slice writes
 all 256 rows of its four memories with zeros in 256 cycles, so a core reset
 tears down every pair and a read of any pair then returns zeros. Input ``ready`` rises no later than 270 cycles after the
 first edge at which ``rst_core_n`` is sampled high. A descriptor accepted at
@@ -499,6 +506,13 @@ Register-port reset (``rst_reg_n``). The minimum low time is 4 ``clk_reg``
 cycles. It clears the port state, ``COMMAND`` and, from release 1.4,
 ``STATUS`` bit 1, and ``reg_ack`` is low from
 the third ``clk_reg`` edge after ``rst_reg_n`` falls until the reset ends.
+The reset ends at the second ``clk_reg`` edge after ``rst_reg_n`` rises (the
+third when the first synchronizer stage samples the rise late), and the port
+takes its first request at the next edge. A request that the port sees while
+it is in reset has no effect, and ``reg_rdata`` stays zero until the cycle of
+``reg_ack``, also for a request held through the reset. Before release 1.8 a
+request seen during the reset could load ``STAGE`` and the read data, and
+``READBACK`` could load at the edge at which the reset first acts.
 The core keeps running: a command that the core has already taken completes
 there, and its acknowledge is discarded. A ``COMMAND`` write cut off by the
 reset may or may not run in the core, and a cut read may leave ``READBACK``
