@@ -319,6 +319,9 @@ include flow_1.6/release.mk
 # Release 1.7, release 1.6 in a landscape site at most 173 um tall
 include flow_1.7/release.mk
 
+# Release 1.8, release 1.7 with ports that take no transfer during their reset
+include flow_1.8/release.mk
+
 # Die windows that the sign-off design-rule draws covered
 include scripts/drc_coverage.mk
 
