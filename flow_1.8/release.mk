@@ -14,7 +14,7 @@ R18_SIGNOFF_CONFIG := signoff/$(DESIGN)_r18.toml
 # and the testbench's checks of both and of scan_out.
 R18_SOURCE := $(R18_DIR)/source
 R18_RTL_PATCHES := reset_ports/reg_port_reset.patch reset_ports/input_ready_reset.patch
-R18_TB_PATCHES := reset_ports/reset_tests.patch reset_ports/scan_out_test.patch
+R18_TB_PATCHES := reset_ports/scan_out_test.patch reset_ports/reset_tests.patch
 R18_PATCHES := $(R18_RTL_PATCHES) $(R18_TB_PATCHES)
 R18_RTL_FILES = $(addprefix $(R18_SOURCE)/rtl/,$(notdir $(RTL_FILES)))
 
