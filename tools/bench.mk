@@ -7,6 +7,7 @@
 #   make -f tools/bench.mk bench-poppy-hazard   one run (likewise bench-verilator-NAME)
 #   make -f tools/bench.mk bench-poppy-hazard BENCH_FAIL_MESSAGE=TEXT   one run that must fail with TEXT
 #   make -f tools/bench.mk bench-run-hazard   one run in the default simulator
+#   make -f tools/bench.mk bench-netlist-hazard BENCH_NETLIST=FILE BENCH_CELLS=FILE.f   one run on a netlist
 #   make -f tools/bench.mk xcheck           control outputs after a four-state start in Poppy
 #   make -f tools/bench.mk word-map WORD_MAP_RTL=DIR   release 1.6's memory wrapper in both simulators
 
@@ -121,6 +122,24 @@ $(BENCH_BUILD)/verilator/Vqpx_tb: $(BENCH_BUILD)/files.f $(BENCH_RTL) $(BENCH_MO
 
 # One run in the default simulator, for the makes outside tools/
 bench-run-%: bench-poppy-% ;
+
+# One run on a netlist
+# Poppy runs the netlist with the kit's cell models listed in BENCH_CELLS,
+# without their specify blocks, and the testbench with the package of the
+# design's RTL. The run is judged as an RTL run, BENCH_FAIL_MESSAGE included.
+BENCH_NETLIST ?=
+BENCH_CELLS ?=
+BENCH_PACKAGE = $(filter %/qpx_pkg.sv,$(BENCH_RTL))
+
+bench-netlist-%: FORCE
+	$(call bench_listed,$*)
+	@test -s "$(BENCH_NETLIST)" && test -s "$(BENCH_CELLS)" \
+	  || { echo "FAIL netlist $*: BENCH_NETLIST ($(BENCH_NETLIST)) and BENCH_CELLS ($(BENCH_CELLS)) must name files"; exit 1; }
+	@test -n "$(BENCH_PACKAGE)" || { echo "FAIL netlist $*: no qpx_pkg.sv in $(BENCH_DESIGN)"; exit 1; }
+	@mkdir -p $(BENCH_BUILD)/netlist
+	$(call bench_timed,poppy sim -nospecify -f $(BENCH_CELLS) $(MEMORY_MODEL) $(BENCH_NETLIST) $(BENCH_PACKAGE) $(BENCH_SOURCES) \
+	  --top qpx_tb --threads $(BENCH_JOBS) --build-threads $(BENCH_JOBS) $(call bench_args,$*),$(BENCH_BUILD)/netlist/$*.log)
+	$(call bench_check,$(BENCH_BUILD)/netlist/$*.log,netlist $*)
 
 bench-verilator-%: $(BENCH_BUILD)/verilator/Vqpx_tb
 	$(call bench_listed,$*)
