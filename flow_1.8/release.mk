@@ -3,6 +3,7 @@
 #
 #   make release-1.8             the release's layout to GDS with release 1.3's spares
 #   make reset-ports             the reset tests fail on release 1.7's RTL and pass on release 1.8's
+#   make scan-out-netlist        the scan_out check passes on the routed netlist and fails without a scan_out gate
 
 R18_DIR := $(BUILD)/release_1.8
 R18_THREADS := 7
@@ -50,6 +51,9 @@ release-1.8-rtl: $(R18_SOURCE)/design.json release-1.8-grade
 release-1.8-bench: $(R18_SOURCE)/design.json
 	$(MAKE) --no-print-directory -f tools/bench.mk bench BENCH_DESIGN=$(R18_SOURCE)/design.json \
 	  BENCH_PERIOD=+period_ns=1.0 BENCH_BUILD=$(BUILD)/bench_1.8 MEMORY_MODEL=$(R16_MEMORY_MODEL)
+
+# The scan_out check on the routed netlist, and on one without a chain's gate
+include reset_ports/netlist.mk
 
 # Layout
 # Release 1.7's make, hooks, settings, floorplan and memory plan on the
