@@ -52,6 +52,10 @@ release-1.8-bench: $(R18_SOURCE)/design.json
 	$(MAKE) --no-print-directory -f tools/bench.mk bench BENCH_DESIGN=$(R18_SOURCE)/design.json \
 	  BENCH_PERIOD=+period_ns=1.0 BENCH_BUILD=$(BUILD)/bench_1.8 MEMORY_MODEL=$(R16_MEMORY_MODEL)
 
+# The reset checks of the testbench patches, on release 1.7's RTL, on each
+# RTL patch alone and on bad copies
+include reset_ports/bench.mk
+
 # The scan_out check on the routed netlist, and on one without a chain's gate
 include reset_ports/netlist.mk
 
