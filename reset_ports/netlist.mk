@@ -12,10 +12,9 @@ SCAN_OUT_DESIGN ?= $(R18_SOURCE)/design.json
 SCAN_OUT_BUILD ?= $(BUILD)/scan_out_netlist
 
 # Test and chain
-# In release 1.8's layout chain 4 ends on u_slice1.u_lock_buffer.dirty[0],
-# which the core reset clears. Its QN is high from the first checked cycle
-# and toggles once the test sends traffic. Most other chain ends are still
-# unknown when the checks are armed.
+# In release 1.8's layout chain 4 ends on u_slice1.u_lock_buffer.entry_pair,
+# a data flop without reset, so the ungated port is unknown from the first
+# checked cycle.
 SCAN_OUT_TEST ?= reserved_opcode
 SCAN_OUT_CHAIN ?= 4
 SCAN_OUT_MESSAGE := scan_out is

@@ -620,3 +620,73 @@ stage.
      - 0
      - not run
      - release_1.7.rst
+   * - r61
+     - 8e4e8ee
+     - release 1.8 first layout: sign-off frozen, electrical and slack; READBACK flops without clock gates (L4)
+     - +20.9
+     - 0
+     - +7.3 (FF, shift)
+     - 0
+     - not run
+     - not reported
+     - release_1.8.rst
+   * - r62
+     - 037df26
+     - release 1.8 layout with a clock gate per READBACK word: frozen and slack; two trunk vias below the clock rule (L5)
+     - +27.8
+     - 0
+     - +7.9 (FF, shift)
+     - 0
+     - not run
+     - 11,626
+     - release_1.8.rst
+   * - r63
+     - 037df26, layout of r62
+     - record run: SIGNOFF FAIL, 28 passed, the RTL check read the eight-clock READBACK array as an unmapped memory
+     - +27.8
+     - 0
+     - +7.9 (FF, shift)
+     - 0
+     - 0
+     - 11,626
+     - release_1.8.rst
+   * - r64
+     - record commit of release 1.8
+     - release 1.8 layout with one READBACK clock gate; reports pass, no trunk place below the clock rule
+     - +20.8
+     - 0
+     - +7.5 (FF, shift)
+     - 0
+     - not run
+     - 11,381
+     - release_1.8.rst
+   * - r65
+     - record commit of release 1.8
+     - make reset-ports (5 passed, 17 failed as expected), make release-1.8-bench (12 of 12)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - release_1.8.rst
+   * - r66
+     - record commit of release 1.8, layout of r64
+     - record run: SIGNOFF PASS, 29 passed
+     - +20.8
+     - 0
+     - +7.5 (FF, shift)
+     - 0
+     - 0
+     - 11,381
+     - release_1.8.rst
+   * - r67
+     - record commit of release 1.8, layout of r64
+     - make scan-out-netlist: passes on the routed netlist, fails without chain 4's gate
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - release_1.8.rst

@@ -165,3 +165,24 @@ qpx_engine_r17,standard_cell_power_mw,38.0445
 qpx_engine_r17,synth_cells,46790
 qpx_engine_r17,timed_endpoints,70761
 qpx_engine_r17,wire_length_um,767321
+qpx_engine_r18,bench_alt_bank_rate_pct,100
+qpx_engine_r18,bench_full_end_ns,16796
+qpx_engine_r18,bench_full_start_ns,14695
+qpx_engine_r18,bench_idle_end_ns,18927
+qpx_engine_r18,bench_idle_start_ns,16828
+qpx_engine_r18,bench_latency_cycles,7
+qpx_engine_r18,bench_same_bank_burst,14
+qpx_engine_r18,cell_area_um2,11380.8
+qpx_engine_r18,core_area_um2,39438.3
+qpx_engine_r18,die_area_um2,40310.8
+qpx_engine_r18,excepted_endpoints,4720
+qpx_engine_r18,exceptions,18
+qpx_engine_r18,hold_slack_ns,0.007542
+qpx_engine_r18,max_delays_ns,1
+qpx_engine_r18,period_ns,1
+qpx_engine_r18,power_mw,95.8874
+qpx_engine_r18,setup_slack_ns,0.020796
+qpx_engine_r18,standard_cell_power_mw,37.1809
+qpx_engine_r18,synth_cells,49301
+qpx_engine_r18,timed_endpoints,70897
+qpx_engine_r18,wire_length_um,775037

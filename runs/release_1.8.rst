@@ -1,0 +1,141 @@
+Release 1.8
+===========
+
+Release 1.8 is release 1.7 with the register port and the input buffers
+mended so that neither takes a transfer while the logic behind it is in
+reset, and with the testbench's ``scan_out`` check back (specification,
+*Release 1.8*; design review, L1 to L6). Its RTL is release 1.7's with the
+two RTL patches of ``reset_ports``, its testbench release 1.7's with the two
+testbench patches there, its constraints, flow settings, floorplan and
+memory plan release 1.7's (``flow_1.8``), followed by release 1.3's spare
+stage, and its sign-off configuration ``signoff/qpx_engine_r18.toml`` with
+release 1.7's limits.
+
+Run r61: first layout
+---------------------
+
+``make release-1.8`` rebuilt release 1.7 at its recorded checksums (DEF
+2a46726d, netlist ea75dac8) and then ran the release's flow from a new
+synthesis (48,042 cells, 15,855 registers). The repair hook's rounds ended
+at +20.1 ps of setup and +12.0 ps of hold in the layout tool's timer, and
+sign-off's frozen, electrical and slack checks passed (setup +20.9 ps, hold
++7.3 ps). The frozen check held release 1.7's ports, pins, pin order and
+outline (4 of 4).
+
+The reports showed that the 256 ``READBACK`` flops had lost their clock
+gates: with the reset in their load enable, synthesis counted 1,536 bits
+with a late or untimed enable against release 1.7's 1,280, and 97.4% of
+the flops were gated against 99.0%, with idle power at 8.5% of full load
+against 7.7% (finding L4). This layout was not kept.
+
+Run r62: a clock gate per READBACK word
+---------------------------------------
+
+With one clock gate per ``READBACK`` word in the register port, the same
+flow gave 47,730 synthesized cells and ended at +15.7 ps of setup and +12.1
+ps of hold in the layout tool's timer. Every flop but the spares' was gated
+again (99.0%). Sign-off's frozen check passed 4 of 4, and its slack check
+gave +27.8 ps of setup at SS and +7.9 ps of hold.
+
+The clock-spacing report found two M6 to M7 vias of trunk nets that the
+router tapered 62 nm from a VSS stripe on M7, against the rule's 64 nm,
+where release 1.7 had none (finding L5):
+
+.. code-block:: none
+
+    M7 0.062 < 0.064 at (7.1695, 122.8380): u_slice0.u_ib_tx_queue._1338_ via VIA67 taper to VSS (stripe)
+    M7 0.062 < 0.064 at (107.0395, 166.0380): clknet_2_4__f_u_slice0__04649_ via VIA67 taper to VSS (stripe)
+
+No reroute was tried. The layout of the release (run r64) has no such via,
+and its report allows none, as release 1.7's.
+
+Run r63: record run of the gate-per-word layout
+-----------------------------------------------
+
+``signoff run signoff/qpx_engine_r18.toml --record -j 6`` passed 28 groups
+and failed one:
+
+.. code-block:: none
+
+    ERROR rtl          0 of 1 items passed, 357 s
+            error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2; ...
+    PASS  gatesim      24 of 24 items passed, 1789 s
+    SIGNOFF FAIL qpx_engine_r18 (not signed off): 28 passed; failed: rtl; ...
+
+The eight ``READBACK`` words, each written on the clock of its own gate,
+made an array with eight write clocks, which sign-off's reading of the RTL
+keeps as a memory that it cannot map. Release 1.7's words share one clock.
+A reading of the RTL with the same commands, up to the memory mapping,
+left one unmapped memory with a gate per word and none with one gate for
+the eight words, as in release 1.7. The figures that this run wrote to
+``runs/signoff.csv`` were taken out again, and the layout was not kept.
+
+Run r64: the layout of the release
+----------------------------------
+
+With one clock gate for the eight ``READBACK`` words, synthesis gave 49,301
+cells (sign-off's count) with 15,855 registers, and the repair hook's rounds
+ended at +11.2 ps of setup and +12.1 ps of hold in the layout tool's timer.
+This layout has the checksums DEF 7ca1f4c3 and netlist 4a2ffa9d (first
+eight hex digits of the MD5 sums), built from the files of the commit that
+records it. Its clock-spacing report finds no trunk place beside the supply
+grid and allows none, as release 1.7's. One pin taper is listed:
+
+.. code-block:: none
+
+    M6 0.050 < 0.064 at (116.7000, 0.1440): clk_core via VIA56 taper to rst_core_n (wiring), own pin 1.233 um away
+    PASS clock_spacing: 5810 places below the rule on 529 nets, 5810 of allowed kinds
+
+The project's reports on it passed (``make release-1.8-reports``):
+
+.. code-block:: none
+
+    PASS idle_power 8.5 % of full load (standard cells, 3.206 of 37.570 mW), limit 15 %
+    PASS gated_flops 99.0 % of 15855 flops, at least 90 %
+    PASS hold_buffers 1325, at most 2196
+    PASS slvt_share 1.9 % of 67620 cells, limit 32 %
+    PASS starting utilization 53.6 % (standard cells and macros over the core), target 53 +- 1.5 %
+    PASS clk_core port skew: 17.8 ps over 1988 port registers (...), limit 50.0 ps
+    registers: min 239.8 mean 254.5 max 272.3 skew 32.5 (15255 pins)     (clk_core at SS)
+
+Run r65: reset checks and bench
+-------------------------------
+
+On the release's RTL, ``make reset-ports`` ended with "reset checks: 5 runs
+passed and 17 failed as expected", and ``make release-1.8-bench`` passed
+all 12 runs of the patched testbench in the simulator. The same two had
+given the same results on the gate-per-word RTL.
+
+Run r66: record run
+-------------------
+
+``signoff run signoff/qpx_engine_r18.toml --record -j 6`` ended in SIGNOFF
+PASS, 29 passed, in about 34 minutes:
+
+.. code-block:: none
+
+    PASS  frozen       4 of 4 items passed, 154 s
+    PASS  rtl          6 of 6 items passed, 429 s
+    PASS  coverage     3 of 3 items passed, 788 s
+    PASS  bench        16 of 16 items passed, 1160 s
+    PASS  ir           2 of 2 items passed, 1822 s
+    PASS  gatesim      24 of 24 items passed, 1842 s
+    PASS  drc          3 of 3 items passed, 1902 s
+    PASS  mutants      2 of 2 items passed, 1995 s
+    figures: ... synth_cells=49301 ... cell_area_um2=11381 wire_length_um=7.7504e+05 power_mw=95.887
+             period_ns=1 setup_slack_ns=0.020796 hold_slack_ns=0.007542 ... standard_cell_power_mw=37.181
+    SIGNOFF PASS qpx_engine_r18: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The worst setup path at SS is the Ethernet ready input ``eth_tx1_ready``
+into ``u_slice1.u_eth_tx_queue.slot_count[1]``, at +20.8 ps, above the
+plan mark of +15 ps for ready inputs (finding K5). Coverage is 99.5% of
+lines and 98.1% of branches. Not reached are two lines of the register
+port's state decode, one branch there and the two ``scan_mode`` branches of
+the reset synchronizer. Mutants: 30 of 30 caught and 18 of 20 in control
+logic. Two control mutants survived, both in the payload clock gates of
+``u_slice1.u_ib_rx_buffer``: the head payload's load condition with
+``spare_valid || in_ready`` held at 1, and the head gate's enable with
+``spare_valid`` held at 1. Both only open a gate or load a payload that no
+valid entry holds, so no port shows them, and no test is written for them
+(listed as open). The static IR drop is 0.875% on VDD and 0.868% on VSS.
+The figures went into ``runs/signoff.csv``.
