@@ -215,7 +215,10 @@ model checks of ``make model`` (see *Model checking*).
        its chain in functional mode, where the RTL holds it low.
      - minor
      - Each ``scan_out`` is gated by ``scan_en``.
-     - netlist simulation and equivalence in sign-off
+     - from release 1.8, the testbench's ``scan_out`` check, which runs in
+       every test on the RTL and in sign-off's netlist simulation, and
+       fails on a netlist without one chain's gate (``make
+       scan-out-netlist``); releases before 1.8 have no check of it
    * - P6
      - An empty input-buffer entry and an empty output head loaded the link
        data at every edge, so 216 leaf clock gates stayed open at idle and
@@ -1298,3 +1301,81 @@ found R1 to R13, and the plan in the specification is the revised one.
        worst routed end at +29.7 ps. The placed Ethernet input read +27.2
        ps against the trial's +23.5.
      - sign-off slack, unit slack and port paths, run r51
+
+Review of release 1.7, and the change of release 1.8
+----------------------------------------------------
+
+Release 1.7's register port and input buffers were read against the
+interface's *Register port* and *Resets* sections, and its testbench
+against the specification's *Scan* section, after its release (L1 to L3).
+Release 1.8 mends L1 and L2 in the RTL and L3 in the testbench, and
+releases 1.0 to 1.7 keep all three. L4 to L6 came up while release 1.8 was
+built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The register port acted on requests during its own reset. A read
+       raised in the first cycle after the reset, or held through it, put
+       its data on ``reg_rdata`` a cycle before ``reg_ack``, and a
+       ``STAGE`` write seen only during the reset changed the word. The
+       ``READBACK`` copy could load at the edge at which the reset first
+       acts.
+     - serious
+     - ``reset_ports/reg_port_reset.patch``: the port takes a request and
+       loads ``READBACK`` only while its reset is inactive.
+     - ``reg_reset_sweep`` and ``resets``, which fail on release 1.7
+       (``make reset-ports``)
+   * - L2
+     - Input ``ready`` was a register that the core reset cleared at the
+       same edge at which it cleared the input buffer, so a descriptor
+       taken at that edge was lost.
+     - moderate
+     - ``reset_ports/input_ready_reset.patch``: the core reset takes a third
+       synchronizer flop, and the second holds ``ready`` low one edge
+       before the reset reaches the logic.
+     - ``core_reset_sweep``, which reads the reset edge at a stalled
+       output and fails on release 1.7 (``make reset-ports``)
+   * - L3
+     - The testbench no longer checked that ``scan_out`` is low in
+       functional mode, so a stitch without the ``scan_en`` gate would pass
+       every check (P5).
+     - moderate
+     - ``reset_ports/scan_out_test.patch`` restores the check in every test.
+     - sign-off's netlist simulation; ``make scan-out-netlist``
+   * - L4
+     - With the reset in their load enable, synthesis left the 256
+       ``READBACK`` flops without clock gates, and 97.4% of the flops were
+       gated against release 1.7's 99.0%.
+     - minor
+     - The register port places one clock gate for the ``READBACK``
+       words. With one gate per word, the eight words on eight clocks made
+       an array that sign-off's reading of the RTL left as an unmapped
+       memory, and its RTL check failed (run r63).
+     - idle-power report
+   * - L5
+     - The layout with a gate per ``READBACK`` word had two trunk vias that
+       the router tapered 62 nm from a supply stripe, against the clock
+       rule's 64 nm (K2), where release 1.7's layout had none.
+     - minor
+     - The release's layout, with one gate for the words, has none, and its
+       clock-spacing report allows none. The cause stays as K2 gives it.
+     - clock-spacing report, runs r62 and r64
+   * - L6
+     - The reset tests sample every reset cleanly, so the edges one later
+       that a late first sample gives are not exercised. The reset edge is
+       read only at a reset during which an output is stalled, which is
+       certain only at the three resets of ``core_reset_sweep``. The
+       ``READBACK`` load during a register-port reset has no test of its
+       own, because the interface lets a cut read leave ``READBACK`` as it
+       was or load it.
+     - minor
+     - Listed.
+     - none

@@ -618,8 +618,10 @@ lands about 4 ps (SS) and 8 ps (FF) after the mean above.
 Resets
 ------
 
-Both resets are asynchronous, active low, and pass a two-flop synchronizer in
-their own domain. When both are asserted, ``rst_core_n`` stays low until
+Both resets are asynchronous, active low, and pass a synchronizer in their
+own domain, of two flops for the register-port reset and for the core reset
+before release 1.8, and of three for the core reset from release 1.8. When
+both are asserted, ``rst_core_n`` stays low until
 ``rst_reg_n`` has been low for 4 ``clk_reg`` cycles, and the engine then
 starts as after a core reset.
 

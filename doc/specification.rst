@@ -391,9 +391,12 @@ register and memory clock pins, use the signal layers.
 Resets
 ------
 
-Each reset pin passes a two-flop synchronizer in its own domain, and every
-flop resets synchronously. With ``scan_mode`` high the synchronizer is
-bypassed. Minimum lengths, from the interface document:
+Each reset pin passes a synchronizer in its own domain, and every flop
+resets synchronously. The register-port reset takes two flops, and so does
+the core reset before release 1.8. From release 1.8 the core reset takes
+three, and the second holds the input buffers' ``ready`` low one edge
+before the reset reaches them (see *Release 1.8*). With ``scan_mode`` high
+the synchronizer is bypassed. Minimum lengths, from the interface document:
 
 .. list-table::
    :header-rows: 1
@@ -404,7 +407,8 @@ bypassed. Minimum lengths, from the interface document:
    * - ``rst_core_n``
      - 4 ``clk_core`` cycles
      - one edge to be sampled, two synchronizer stages, one gate latch phase
-       and one edge at the gated registers. With ``rst_reg_n`` also low, it
+       and one edge at the gated registers. The third flop of release 1.8
+       delays the reset by one edge and does not shorten it. With ``rst_reg_n`` also low, it
        lasts until ``rst_reg_n`` has been low for 4 ``clk_reg`` cycles, so
        that the register side's request is low before the core leaves reset.
    * - ``rst_reg_n``
@@ -2567,3 +2571,78 @@ code 0 after 10,260 s, about 2 h 51 min against the plan's 3 h 20 min:
 eight SIGNOFF PASS with ``--release``, every layout at its recorded
 checksums, the reports lane 4,592 s and the views lane 784 s, both within
 the lanes' 9,335 s (run r58).
+
+Release 1.8
+-----------
+
+Release 1.8 is release 1.7 with two ports mended, so that neither takes a
+transfer while the logic behind it is in reset (design review, L1 and L2),
+and with the testbench's ``scan_out`` check back (L3). The function
+otherwise, the memories, the grade, the constraints, the site, the ports,
+the pins and the outline are release 1.7's. Releases 1.0 to 1.7 keep both
+defects.
+
+Register port
+~~~~~~~~~~~~~
+
+The port takes a request only while its synchronized reset is inactive, and
+it loads ``READBACK`` only then. ``STAGE``, the command copies and the read
+data have no reset, so nothing that the port sees during its reset reaches
+them. With the reset rising between two ``clk_reg`` edges, the reset acts
+from the third edge after the fall, ends at the second edge after the rise,
+and the first request is taken at the third, with ``reg_ack`` and the data
+in the cycle after it. The reset term adds one input to enables on a 10 ns
+clock. Synthesis did not infer the ``READBACK`` clock gates once the reset
+was in their enable (L4), so the port places one gate for the eight
+words.
+
+Core reset
+~~~~~~~~~~
+
+Release 1.7's input ``ready`` is a register that the synchronized reset
+cleared at the edge at which it cleared the input buffer, so a descriptor
+offered at that edge was taken and lost. A ``ready`` that falls one edge
+earlier needs the reset one edge earlier than the flops get it, and only the
+second synchronizer flop gives that without reading the first, which can be
+metastable. The core reset therefore takes a third flop, and the second
+(``rst_ahead``) holds the input buffers' ``ready`` low through their
+``hold`` input. Edges after the fall of ``rst_core_n``, with a clean first
+sample:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Release 1.7
+     - Release 1.8
+   * - 1
+     - first flop samples the fall
+     - first flop samples the fall
+   * - 2
+     - second flop; the reset is active at the logic from here
+     - second flop; ``rst_ahead`` is active
+   * - 3
+     - the reset acts; a descriptor taken here is lost; ``ready`` and
+       ``valid`` fall after it
+     - third flop; ``ready`` falls after it
+   * - 4
+     -
+     - the reset acts with ``ready`` low; ``valid`` falls after it
+
+The reset ends one edge later as well, and so does the sweep, within the
+interface's bound of 270 cycles for input ``ready`` to rise, which the
+testbench checks at every core reset. The minimum low time stays 4 cycles,
+since the extra flop delays the reset without shortening it. The register
+port's synchronizer keeps two flops.
+
+Layout and checks
+~~~~~~~~~~~~~~~~~
+
+Release 1.8 is a new synthesis and layout with release 1.7's flow,
+settings, floorplan, pin plan and memory plan (``flow_1.8/``). Sign-off uses
+release 1.7's limits, and its frozen check holds release 1.7's ports, pins,
+pin order and outline. ``make handoff-1.8`` compares the new LEF with
+release 1.7's. ``make reset-ports`` runs the new reset checks on release
+1.7's RTL, on each RTL patch alone and on bad copies, and ``make
+scan-out-netlist`` shows the ``scan_out`` check failing on a routed netlist
+without one chain's gate (see the release notes in ``reset_ports``).

@@ -12,7 +12,7 @@ releases 1.6 and 1.7) and accepts one descriptor per cycle. A register port on i
 back pairs. The block is one flat hard macro on ASAP7, closed at 850 MHz at
 the ten-year grade, and at 1 GHz in its faster grade, release 1.5.
 
-The block has eight releases. Release 1.0 is the first closure. Release 1.1
+The block has nine releases. Release 1.0 is the first closure. Release 1.1
 is release 1.0 with one ECO: reliable-connection opcode 0x15 is reserved, and
 a descriptor that carries it now takes the slow path, where release 1.0
 translated it (see [eco/op15_slow_path](eco/op15_slow_path/README.rst)).
@@ -41,7 +41,16 @@ engines in one column: release 1.6's function, memories, grade, ports and
 pin order, with a new floorplan, pin places, power grid and clock tree, one
 RTL patch to the output queue's ready path and a testbench patch that checks
 each memory by name, in [landscape](landscape/README.rst) and `flow_1.7/`
-(specification, *Release 1.7*).
+(specification, *Release 1.7*). Release 1.8 is release 1.7 with two ports
+mended so that neither takes a transfer while the logic behind it is in
+reset: the register port ignores requests during its own reset, and the
+core reset takes a third synchronizer flop so that input `ready` falls one
+edge before the reset reaches the input buffers. Its testbench checks both
+and checks again that `scan_out` is low in functional mode. It is a new
+layout of release 1.7's flow in release 1.7's outline, pins and ports, with
+the patches in [reset_ports](reset_ports/README.rst) and `flow_1.8/`
+(specification, *Release 1.8*). Releases 1.0 to 1.7 keep both reset
+defects, and their testbenches do not check `scan_out`.
 
 <img src="runs/layout_1.7.png" alt="Routed block of release 1.7 in its landscape site: the four 256x256 memories in blue, standard-cell density in grey, clock tree in red, spare cells in green" width="480">
 
@@ -270,7 +279,11 @@ testbench (lock, design, testbench, coverage, mutants), every test of the
 patched testbench in the simulator, and the memory wrapper's word-map test
 in both simulators. For release 1.7 it runs sign-off of the patched RTL and
 testbench, every test of the patched testbench in the simulator, and the
-memory clock checks on the model and four bad models. It ends with a line
+memory clock checks on the model and four bad models. For release 1.8 it
+runs sign-off of the patched RTL and testbench, every test of the patched
+testbench in the simulator, and the reset checks, which must fail on
+release 1.7's RTL, on each RTL patch alone and on seven bad copies, and
+pass on release 1.8's (`make reset-ports`). It ends with a line
 `N passed, N failed`. From a clean checkout of 999be2c with an empty home
 folder and only `PATH` and `FLOW_HOME` set, `.ci/run` took 3,481 s, about
 58 minutes (22 passed, 0 failed), at a lower priority while the clean `make
@@ -303,11 +316,13 @@ working session had left on the machine (run r55).
 | `make release-1.7-trial`, `make release-1.7-plan-split`, `make release-1.7-plan-facing`, `make release-1.7-plan-outward`, `make picture-1.7-plan-NAME` | release 1.6's flow in the first landscape floorplan, placed and globally routed under `build/release_1.7/trial/`; each memory plan through global routing with unit and port-path slack, and its picture |
 | `make release-1.7`, `make release-1.7-place`, `make release-1.7-equivalence`, `make release-1.7-rtl`, `make release-1.7-bench`, `make memory-clock`, `make release-1.7-outline`, `make release-1.7-outline-fails`, `make release-1.7-reports` | the landscape layout to GDS with the spare stage under `build/release_1.7/`; its placement; the proofs of its netlists; sign-off of the patched RTL and testbench; every run of the patched testbench in the simulator; the memory clock checks on the model and the bad models; the outline report and its failing inputs; and the outline, Vt, clock, power, scan, spacing, slack and spare reports on it |
 | `make handoff-1.7` | the views of release 1.7 under `build/handoff_1.7/`, checked against its layout, with its LEF's pin directions, layers, edges and order compared with release 1.6's |
+| `make release-1.8`, `make release-1.8-place`, `make release-1.8-equivalence`, `make release-1.8-rtl`, `make release-1.8-bench`, `make reset-ports`, `make scan-out-netlist`, `make release-1.8-reports` | release 1.8's layout to GDS with the spare stage under `build/release_1.8/`; its placement; the proofs of its netlists; sign-off of the patched RTL and testbench; every run of the patched testbench in the simulator; the reset checks on release 1.7's RTL, each RTL patch alone and bad copies; the `scan_out` check on the routed netlist and on a copy without one chain's gate; and the reports on it |
+| `make handoff-1.8` | the views of release 1.8 under `build/handoff_1.8/`, checked against its layout, with its LEF compared with release 1.7's |
 | `make handoff`, `make handoff-1.3`, `make handoff-1.2`, `make handoff-1.1`, `make handoff-1.0` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of release 1.4 under `build/handoff/` (its LEF compared with release 1.3's), of release 1.3 under `build/handoff_1.3/`, of release 1.2 under `build/handoff_1.2/`, of release 1.1 under `build/handoff_1.1/` or of release 1.0 under `build/handoff_1.0/`, each checked against its layout |
-| `make signoff` | releases 1.0 and 1.2 built side by side, then 1.1 on 1.0 and 1.3 on 1.2, then 1.4 on 1.3 beside 1.5, then 1.6 and 1.7; then three lanes side by side: the sign-off command with `--release` on the eight configurations two at a time, each with the grade of its own flow, the reports and spare reports on the eight layouts, and the chain of hand-off views; every step's time in `build/reports/signoff_steps.txt` |
+| `make signoff` | releases 1.0 and 1.2 built side by side, then 1.1 on 1.0 and 1.3 on 1.2, then 1.4 on 1.3 beside 1.5, then 1.6, 1.7 and 1.8; then three lanes side by side: the sign-off command with `--release` on the nine configurations two at a time, each with the grade of its own flow, the reports and spare reports on the nine layouts, and the chain of hand-off views; every step's time in `build/reports/signoff_steps.txt` |
 | `make drc-coverage`, `make drc-coverage-earlier-fails` | the windows that the sign-off design-rule draws listed in `DRC_COVERAGE_RUNS` have covered, after an earlier listing of the same die named by `DRC_COVERAGE_EARLIER`; and the refusal of three bad earlier listings |
 | `make model` | the protocol and pipeline model checks (outside CI; needs Debian's `rumur`) |
-| `make picture`, `make picture-1.2`, `make picture-1.3`, `make picture-1.4`, `make picture-1.5`, `make picture-1.6`, `make picture-1.7` | the layout pictures of release 1.0, of release 1.2, of release 1.3, of release 1.4 with the fix's corner, of release 1.5, of release 1.6 and of release 1.7 (above), in `runs/` |
+| `make picture`, `make picture-1.2`, `make picture-1.3`, `make picture-1.4`, `make picture-1.5`, `make picture-1.6`, `make picture-1.7`, `make picture-1.8` | the layout pictures of release 1.0, of release 1.2, of release 1.3, of release 1.4 with the fix's corner, of release 1.5, of release 1.6, of release 1.7 and of release 1.8 (above), in `runs/` |
 
 Needed tools: OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`,
 OpenROAD, Yosys, Verilator, KLayout, Python 3, GNU patch, the installed sign-off command
@@ -331,12 +346,15 @@ step. `build/` may be a link to a cache folder.
 | `flow_1.4/` | the fix of release 1.4 on release 1.3's routed layout and its make rules |
 | `flow_1.5/` | the 1 GHz grade's configuration, which includes release 1.2's, its floorplan in release 1.4's outline, the trial's configuration and the make rules |
 | `flow_1.6/` | the derivative's configuration, which includes release 1.5's, its floorplan with the two memory plans and release 1.5's pins, its memory grid, the port-flop strips, the repair hook and the make rules |
+| `landscape/` | release 1.7's output queue patch, its testbench patch with the memory clock checks, and the bad memory models |
+| `flow_1.7/`, `flow_1.8/` | the landscape floorplan and make rules of release 1.7, and release 1.8's make rules, which reuse them |
+| `reset_ports/` | release 1.8's RTL and testbench patches, the reset checks with their bad RTL copies, and the `scan_out` netlist check |
 | `pair_word/` | release 1.6's memory patch, the testbench patch with the step look-ahead test, and the wrapper's word-map test |
 | `grade_1ghz/` | the RTL patches of the 1 GHz grade, each with the report that called for it |
 | `scripts/` | the grade generator, the flow checks, the report scripts, the ECOs' netlist and window comparisons, and the held-wire routing tools of a metal-only fix |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `eco/` | the function changes after release 1.0: release 1.1's and release 1.4's RTL and testbench patches, and release 1.1's script on the routed database |
-| `signoff/` | the sign-off configurations of the seven releases and of the rehearsal, the settings they share, the locked limits and the open items |
+| `signoff/` | the sign-off configurations of the nine releases and of the rehearsal, the settings they share, the locked limits and the open items |
 | `doc/` | specification, interface, integration notes, design review, model checking |
 | `runs/` | the run table, the run records, the sign-off figures and the layout pictures |
 
@@ -387,8 +405,31 @@ memory clock checks. Its constraints are release 1.6's. Sign-off of release
 (`QPX_GRADE=build/release_1.7/grade/qpx_engine.grade.tcl` for a run by
 hand).
 
+Release 1.8 changes the RTL only by the two patches in `reset_ports`, on
+top of release 1.7's patches, and its testbench by the reset checks and the
+`scan_out` check. Its constraints and limits are release 1.7's, and
+sign-off of release 1.8 reads the grade of its own flow
+(`QPX_GRADE=build/release_1.8/grade/qpx_engine.grade.tcl` for a run by
+hand).
+
 Open items and known limits:
 
+- Release 1.8's clock-spacing measure finds no trunk place beside the
+  supply grid, as release 1.7's, but the cause of finding K2 stays: a
+  layout of the release with one clock gate per `READBACK` word had two
+  trunk vias that the router tapered 62 nm from a supply stripe (run r62,
+  design review L5). One pin taper is listed, the root's via at the
+  clock's block pin, 50 nm from the wire of `rst_core_n` against 64 nm
+  (run r64).
+- Release 1.8's reset checks sample every reset cleanly, so the edges one
+  later that a late first sample gives are not exercised. The reset edge
+  is read at the ports only at a reset during which an output is stalled,
+  which is certain only at the three resets of `core_reset_sweep`. The
+  `READBACK` load during a register-port reset has no test of its own,
+  since the interface lets a cut read leave `READBACK` as it was or load
+  it (design review, L6).
+- Releases 1.0 to 1.7 keep the two reset defects of findings L1 and L2,
+  and their testbenches do not check `scan_out` (L3).
 - Release 1.7's clock-spacing measure finds no trunk place beside the
   supply grid, but its cause, the router holding a tapered via of a rule
   net to the default spacing, was not removed: the layout simply has no
