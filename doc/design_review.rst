@@ -1309,7 +1309,7 @@ Release 1.7's register port and input buffers were read against the
 interface's *Register port* and *Resets* sections, and its testbench
 against the specification's *Scan* section, after its release (L1 to L3).
 Release 1.8 mends L1 and L2 in the RTL and L3 in the testbench, and
-releases 1.0 to 1.7 keep all three. L4 to L6 came up while release 1.8 was
+releases 1.0 to 1.7 keep all three. L4 to L7 came up while release 1.8 was
 built.
 
 .. list-table::
@@ -1379,3 +1379,14 @@ built.
      - minor
      - Listed.
      - none
+   * - L7
+     - Two control mutants survived in release 1.8's record run, both in
+       the payload clock gates of ``u_slice1.u_ib_rx_buffer``: the head
+       payload's load condition with ``spare_valid || in_ready`` held at 1,
+       and a head gate's enable with ``spare_valid`` held at 1. Each only
+       opens a gate or loads a payload that no valid entry holds, so no
+       port shows it.
+     - minor
+     - Not mended. A test would have to watch the payload clocks, which the
+       testbench cannot see on a netlist.
+     - none (run r66)

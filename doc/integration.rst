@@ -2,7 +2,7 @@ Integration notes
 =================
 
 ``qpx_engine`` is one flat hard block of 185.652 um x 217.08 um (run r11) on
-ASAP7, and of 233.28 um x 172.8 um in release 1.7. The chip places four of them, and each serves two 200G IB/Ethernet
+ASAP7, and of 233.28 um x 172.8 um in releases 1.7 and 1.8. The chip places four of them, and each serves two 200G IB/Ethernet
 port pairs through its two slices. The IB link layer abuts the west edge, the
 Ethernet MAC faces the east edge across a channel, and the register port,
 scan, clocks and resets enter on the south edge. Slice 0 sits in the north
@@ -11,6 +11,49 @@ the west and east edges beside it.
 
 Figures marked with a run come from the routed layout of that run, and the
 last section names the command that writes each of them.
+
+Release 1.8
+-----------
+
+Release 1.8 is a drop-in for release 1.7: the same site, ports, pins, pin
+order and outline (sign-off's frozen check against release 1.7's layout,
+run r66), the same constraints and the same limits. ``make handoff-1.8``
+writes its views and compares its LEF abstract with release 1.7's. Two
+things change at the pins, both at resets.
+
+.. list-table:: Resets of release 1.8 against release 1.7, edges counted after the pin changes, with a clean first sample
+   :header-rows: 1
+
+   * - Item
+     - Release 1.7
+     - Release 1.8
+   * - Core reset reaches the logic
+     - third ``clk_core`` edge after the fall of ``rst_core_n``
+     - fourth
+   * - Input ``ready``
+     - high at the third edge, where a descriptor taken is lost; low after it
+     - low after the third edge, so low at every edge at which the logic is
+       in reset
+   * - Output ``valid``
+     - low after the third edge
+     - low after the fourth edge
+   * - End of the core reset and sweep
+     - as the interface gives
+     - one edge later, within the bound of 270 cycles
+   * - Register-port request during its reset
+     - acted on: data a cycle before ``reg_ack``, ``STAGE`` written
+     - ignored; the first request is taken at the third ``clk_reg`` edge
+       after the rise of ``rst_reg_n``
+
+The chip's reset order and minimum lengths stay as under Resets. The scan
+chains keep their ports, clocks and count (16 chains, 15,855 flops, one more
+than release 1.7's for the core synchronizer's third flop), and their
+order is new, so the test program takes release 1.8's scan order from
+``build/release_1.8/chains/``. Clock insertion at SS is 254.5 ps with 32.5
+ps of skew over the core's registers, and 162.2 ps with 25.5 ps at FF (run
+r64). The standard cells burn 37.181 mW at full load (sign-off's
+``power_mw`` 95.887 mW with the memories as it adds them), and the static
+drop is 0.875% on the worse rail (run r66).
 
 Release 1.7
 -----------

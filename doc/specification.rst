@@ -2646,3 +2646,43 @@ release 1.7's. ``make reset-ports`` runs the new reset checks on release
 1.7's RTL, on each RTL patch alone and on bad copies, and ``make
 scan-out-netlist`` shows the ``scan_out`` check failing on a routed netlist
 without one chain's gate (see the release notes in ``reset_ports``).
+
+Outcome
+~~~~~~~
+
+The layout of the release passed sign-off's record run (run r66) and the
+project's reports (run r64). Against release 1.7's records:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.7
+     - Release 1.8
+   * - Setup at SS, hold at FF
+     - +27.7 ps, +7.2 ps
+     - +20.8 ps, +7.5 ps
+   * - Worst setup path
+     - an Ethernet data input
+     - the Ethernet ready input into an output queue's slot count, above
+       the mark of +15 ps (K5)
+   * - Synthesized cells, cell area, wire
+     - 46,790, 11,502 um2, 767,321 um
+     - 49,301, 11,381 um2, 775,037 um
+   * - Standard-cell power at full load, idle share
+     - 38.045 mW, 7.7%
+     - 37.181 mW, 8.5%
+   * - Clock latency and skew at SS
+     - 248.9 ps, 48.9 ps
+     - 254.5 ps, 32.5 ps
+   * - Hold buffers, SLVT share
+     - 1,034, 3.1%
+     - 1,325, 1.9%
+   * - Static IR drop, worse rail
+     - 0.876%
+     - 0.875%
+
+Synthesis mapped the changed netlist with more and smaller cells, so the
+count rose by 5% while the area fell by 1%. The reset checks fail on
+release 1.7's RTL and pass on release 1.8's (run r65), and the ``scan_out``
+check fails on the routed netlist without one chain's gate (run r67).

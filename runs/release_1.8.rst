@@ -4,7 +4,7 @@ Release 1.8
 Release 1.8 is release 1.7 with the register port and the input buffers
 mended so that neither takes a transfer while the logic behind it is in
 reset, and with the testbench's ``scan_out`` check back (specification,
-*Release 1.8*; design review, L1 to L6). Its RTL is release 1.7's with the
+*Release 1.8*; design review, L1 to L7). Its RTL is release 1.7's with the
 two RTL patches of ``reset_ports``, its testbench release 1.7's with the two
 testbench patches there, its constraints, flow settings, floorplan and
 memory plan release 1.7's (``flow_1.8``), followed by release 1.3's spare

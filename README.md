@@ -52,6 +52,8 @@ the patches in [reset_ports](reset_ports/README.rst) and `flow_1.8/`
 (specification, *Release 1.8*). Releases 1.0 to 1.7 keep both reset
 defects, and their testbenches do not check `scan_out`.
 
+<img src="runs/layout_1.8.png" alt="Routed block of release 1.8 in release 1.7's landscape site: the four 256x256 memories in blue, standard-cell density in grey, clock tree in red, spare cells in green" width="480">
+
 <img src="runs/layout_1.7.png" alt="Routed block of release 1.7 in its landscape site: the four 256x256 memories in blue, standard-cell density in grey, clock tree in red, spare cells in green" width="480">
 
 <img src="runs/layout_1.6.png" alt="Routed block of release 1.6: the four 256x256 memories in blue, standard-cell density in grey, clock tree in red, spare cells in green" width="360">
@@ -61,6 +63,36 @@ defects, and their testbenches do not check `scan_out`.
 <img src="runs/layout_1.4.png" alt="Routed block of release 1.4: memories in blue, standard-cell density in grey, clock tree in red, spare cells in green, used spares in orange, the fix's new wires in purple" width="360"> <img src="runs/layout_1.4_fix.png" alt="The corner of release 1.4 around the register port: the fix's new wires in purple between spare groups 33, 34 and 43" width="360">
 
 ## Targets and results
+
+### Release 1.8, ports that take no transfer during their reset
+
+The figures of release 1.8 come from its record run, `signoff run
+signoff/qpx_engine_r18.toml --record`, on the layout built at a924eb2 and
+recorded at 370d7a1 (run r66), from the project's reports on that layout
+(run r64), from the reset checks and the bench (run r65) and from the
+`scan_out` netlist check (run r67). See
+[runs/release_1.8.rst](runs/release_1.8.rst). Release 1.7's figures are
+those of its records (run r51).
+
+Release 1.8's record run ended in **SIGNOFF PASS**, 29 passed, with release
+1.7's limits unchanged (run r66).
+
+| Target | Requirement | Release 1.8 | Release 1.7 | Source |
+|---|---|---|---|---|
+| Register port during its reset | no request acted on; `reg_rdata` 0 outside `reg_ack` | met: a read raised in the first cycle after the reset or held through it is answered at the third edge after the rise with `reg_rdata` 0 before; a `STAGE` write seen only during the reset leaves the word | data a cycle early; the write taken | `reg_reset_sweep`, `resets`; `make reset-ports` |
+| Input `ready` at the core reset | low at every edge at which the logic behind it is in reset | met: `ready` low from the third edge after the fall, the reset at the fourth | `ready` high at the edge at which the reset acts | `core_reset_sweep`; `make reset-ports` |
+| `scan_out` in functional mode | low, checked on the RTL and the netlists | checked in every test; fails without a chain's gate | not checked | sign-off gatesim, `make scan-out-netlist` |
+| Site, ports, pins, outline | release 1.7's | frozen check 4 of 4 against release 1.7's layout | | record run |
+| Core clock | 1 GHz at SS 0.63 V 100 C, hold also at FF | setup +20.8 ps at SS, worst path `eth_tx1_ready` into an output queue's slot count; hold +7.5 ps at FF (shift) | setup +27.7 ps; hold +7.2 ps | record run |
+| Function, latency, throughput | release 1.7's; at most 8 cycles | the patched testbench passes in both simulators and on both netlists; 7 cycles; 100%; same-bank burst 14 | the same | sign-off bench, gatesim |
+| Coverage, mutants | sign-off's bars | 99.5% of lines, 98.1% of branches; 30 of 30 mutants, 18 of 20 in control (two survivors in the payload gate enables, listed) | | record run |
+| Standard-cell power at full load | at most 43.0 mW | 37.181 mW (sign-off's `power_mw` 95.887) | 38.045 mW | record run |
+| Idle power, gated flops | at most 15%, at least 90% | 8.5%, 99.0% of 15,855 | 7.7%, 99.0% | idle-power report |
+| Static IR drop | 3% per rail | 0.875% on the worse rail | 0.876% | record run |
+| Clock tree at SS | | latency 254.5 ps, skew 32.5 ps; no trunk place beside the supply grid | 248.9 ps, 48.9 ps | clock-tree and clock-spacing reports |
+| Hold buffers, SLVT | at most 2,196; at most 32% | 1,325; 1.9% | 1,034; 3.1% | power-groups and Vt reports |
+| Cells, area, wire | | 49,301 synthesized; 11,381 um2; 775,037 um | 46,790; 11,502 um2; 767,321 um | record run |
+| DRC, LVS | no violation beyond a stock block's | 0 router and 0 DRC violations in the default draw; LVS clean; no further draws | 49 draws | record run |
 
 ### Release 1.7, the landscape site
 
@@ -232,6 +264,7 @@ configuration and its record.
 | 1.5 | d8b7c15, with the layout of eff49f4 | `signoff/qpx_engine_r15.toml` | `build/release_1.5/final/` | `make handoff-1.5` | [runs/release_1.5.rst](runs/release_1.5.rst) |
 | 1.6 | 962e896, with the layout of c0e2ee0 | `signoff/qpx_engine_r16.toml` | `build/release_1.6/final/` | `make handoff-1.6` | [runs/release_1.6.rst](runs/release_1.6.rst) |
 | 1.7 | 241ba1e, with the layout of 734a1c4 | `signoff/qpx_engine_r17.toml` | `build/release_1.7/final/` | `make handoff-1.7` | [runs/release_1.7.rst](runs/release_1.7.rst) |
+| 1.8 | 370d7a1, with the layout of a924eb2 | `signoff/qpx_engine_r18.toml` | `build/release_1.8/final/` | `make handoff-1.8` | [runs/release_1.8.rst](runs/release_1.8.rst) |
 
 Releases 1.0 to 1.6 stay buildable. Their RTL, testbench, constraints and
 flow scripts are frozen. `make signoff` from a clean checkout of 3431d8b
@@ -428,6 +461,10 @@ Open items and known limits:
   `READBACK` load during a register-port reset has no test of its own,
   since the interface lets a cut read leave `READBACK` as it was or load
   it (design review, L6).
+- Two control mutants survived in release 1.8's record run, both in the
+  payload clock-gate enables of an input buffer. They only open a gate or
+  load a payload that no valid entry holds, so no port shows them, and no
+  test catches them (design review, L7).
 - Releases 1.0 to 1.7 keep the two reset defects of findings L1 and L2,
   and their testbenches do not check `scan_out` (L3).
 - Release 1.7's clock-spacing measure finds no trunk place beside the
