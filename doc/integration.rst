@@ -17,9 +17,10 @@ Release 1.8
 
 Release 1.8 is a drop-in for release 1.7: the same site, ports, pins, pin
 order and outline (sign-off's frozen check against release 1.7's layout,
-run r66), the same constraints and the same limits. ``make handoff-1.8``
-writes its views and compares its LEF abstract with release 1.7's. Two
-things change at the pins, both at resets.
+run r66), the same constraints and the same limits. The LEF abstract of
+``make handoff-1.8`` equals release 1.7's byte for byte, and
+``scripts/compare_abstracts.py`` finds its 1,427 pins and outline equal
+(run r68). Two things change at the pins, both at resets.
 
 .. list-table:: Resets of release 1.8 against release 1.7, edges counted after the pin changes, with a clean first sample
    :header-rows: 1

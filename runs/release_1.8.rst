@@ -139,3 +139,26 @@ logic. Two control mutants survived, both in the payload clock gates of
 valid entry holds, so no port shows them, and no test is written for them
 (listed as open). The static IR drop is 0.875% on VDD and 0.868% on VSS.
 The figures went into ``runs/signoff.csv``.
+
+Run r69: CI
+-----------
+
+``.ci/run`` ran from a clean clone of 34fc33c on an empty build folder, with
+an empty home folder and only ``PATH`` and ``FLOW_HOME`` set, at a lower
+priority beside the clean run (run r68), from 02:04:43 to 02:48:22. It
+ended with "25 passed, 0 failed" and exit code 0 after 2,618 s. Its build
+folder held 11 GiB at the end. The release 1.8 steps printed:
+
+.. code-block:: none
+
+    == release-1.8-rtl
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  bench        16 of 16 items passed, 49 s
+    PASS  coverage     3 of 3 items passed, 56 s
+    PASS  mutants      2 of 2 items passed, 172 s
+    == release-1.8-bench
+    12 runs of build/release_1.8/source/design.json passed
+    == reset-ports
+    reset checks: 5 runs passed and 17 failed as expected
+    25 passed, 0 failed

@@ -82,7 +82,7 @@ Release 1.8's record run ended in **SIGNOFF PASS**, 29 passed, with release
 | Register port during its reset | no request acted on; `reg_rdata` 0 outside `reg_ack` | met: a read raised in the first cycle after the reset or held through it is answered at the third edge after the rise with `reg_rdata` 0 before; a `STAGE` write seen only during the reset leaves the word | data a cycle early; the write taken | `reg_reset_sweep`, `resets`; `make reset-ports` |
 | Input `ready` at the core reset | low at every edge at which the logic behind it is in reset | met: `ready` low from the third edge after the fall, the reset at the fourth | `ready` high at the edge at which the reset acts | `core_reset_sweep`; `make reset-ports` |
 | `scan_out` in functional mode | low, checked on the RTL and the netlists | checked in every test; fails without a chain's gate | not checked | sign-off gatesim, `make scan-out-netlist` |
-| Site, ports, pins, outline | release 1.7's | frozen check 4 of 4 against release 1.7's layout | | record run |
+| Site, ports, pins, outline | release 1.7's | frozen check 4 of 4 against release 1.7's layout; LEF abstract byte-equal to release 1.7's | | record run, `make handoff-1.8` (run r68) |
 | Core clock | 1 GHz at SS 0.63 V 100 C, hold also at FF | setup +20.8 ps at SS, worst path `eth_tx1_ready` into an output queue's slot count; hold +7.5 ps at FF (shift) | setup +27.7 ps; hold +7.2 ps | record run |
 | Function, latency, throughput | release 1.7's; at most 8 cycles | the patched testbench passes in both simulators and on both netlists; 7 cycles; 100%; same-bank burst 14 | the same | sign-off bench, gatesim |
 | Coverage, mutants | sign-off's bars | 99.5% of lines, 98.1% of branches; 30 of 30 mutants, 18 of 20 in control (two survivors in the payload gate enables, listed) | | record run |
@@ -317,14 +317,12 @@ runs sign-off of the patched RTL and testbench, every test of the patched
 testbench in the simulator, and the reset checks, which must fail on
 release 1.7's RTL, on each RTL patch alone and on seven bad copies, and
 pass on release 1.8's (`make reset-ports`). It ends with a line
-`N passed, N failed`. From a clean checkout of 999be2c with an empty home
-folder and only `PATH` and `FLOW_HOME` set, `.ci/run` took 3,481 s, about
-58 minutes (22 passed, 0 failed), at a lower priority while the clean `make
-signoff` ran beside it and held the load near 14 to 23 on the machine's 15
-threads (run r59); on 3431d8b it took 3,072 s (run r56), and on 241ba1e,
-beside the clean run and a design-rule draw, 2,514 s (run r54). That is
-within the 70 minutes allowed for CI with release 1.7. CI's build folder
-reaches about 10.3 GiB (runs r56 and r59), and `.ci/run` first prints the
+`N passed, N failed`. From a clean checkout of 34fc33c with an empty home
+folder and only `PATH` and `FLOW_HOME` set, `.ci/run` took 2,618 s, about
+44 minutes (25 passed, 0 failed), at a lower priority while the clean `make
+signoff` ran beside it (run r69); on 999be2c, with release 1.7's steps, it
+took 3,481 s (run r59). CI's build folder reaches about 10.3 GiB (runs r56
+and r59) and held 11 GiB at the end of run r69, and `.ci/run` first prints the
 free space of its disk against that need: the project's CI of 3431d8b
 stopped after 1,894 s on a full disk, filled by build folders that a
 working session had left on the machine (run r55).
