@@ -1289,7 +1289,9 @@ found R1 to R13, and the plan in the specification is the revised one.
        432 windows; the last five added 3, 1, 0, 1 and 1 windows. Release
        1.6's draws went on with seed 19 (passed, 299 of 418 windows)
        (``runs/drc_coverage_1.7.txt``, ``runs/drc_coverage_1.6.txt``).
-     - drc draws, runs r52 and r60
+       Release 1.8 has the default draw and seeds 1 to 4, all passing, for
+       219 of 432 windows (``runs/drc_coverage_1.8.txt``).
+     - drc draws, runs r52, r60 and r70
    * - K5
      - Release 1.6's worst path is the Ethernet ready input at +12.1 ps,
        below its plan mark of +15 ps.

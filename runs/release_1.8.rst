@@ -162,3 +162,24 @@ folder held 11 GiB at the end. The release 1.8 steps printed:
     == reset-ports
     reset checks: 5 runs passed and 17 failed as expected
     25 passed, 0 failed
+
+Run r70: design-rule draws
+--------------------------
+
+``signoff run signoff/qpx_engine_r18.toml --only drc --seed N -j 2`` ran for
+seeds 1 to 4 on the layout of run r64, two at a time at a lower priority
+beside the clean run, 24 to 25 minutes a draw. Every draw passed (drc 3 of
+3). With the record run's default draw they cover 219 of the 432 windows
+(``runs/drc_coverage_1.8.txt``):
+
+.. code-block:: none
+
+    draw default: 87 windows, 87 new, 87 so far
+    draw seed1: 87 windows, 56 new, 143 so far
+    draw seed2: 87 windows, 29 new, 172 so far
+    draw seed3: 87 windows, 24 new, 196 so far
+    draw seed4: 87 windows, 23 new, 219 so far
+    219 of 432 windows drawn, 213 not drawn
+
+The stopping rule of five draws in a row without a new window is far from
+reached.

@@ -92,7 +92,7 @@ Release 1.8's record run ended in **SIGNOFF PASS**, 29 passed, with release
 | Clock tree at SS | | latency 254.5 ps, skew 32.5 ps; no trunk place beside the supply grid | 248.9 ps, 48.9 ps | clock-tree and clock-spacing reports |
 | Hold buffers, SLVT | at most 2,196; at most 32% | 1,325; 1.9% | 1,034; 3.1% | power-groups and Vt reports |
 | Cells, area, wire | | 49,301 synthesized; 11,381 um2; 775,037 um | 46,790; 11,502 um2; 767,321 um | record run |
-| DRC, LVS | no violation beyond a stock block's | 0 router and 0 DRC violations in the default draw; LVS clean; no further draws | 49 draws | record run |
+| DRC, LVS | no violation beyond a stock block's; draws to the stopping rule | 0 router and 0 DRC violations; LVS clean; 5 draws pass and cover 219 of 432 windows; stopping rule not reached | 49 draws, 353 windows | record run, drc draws (run r70) |
 
 ### Release 1.7, the landscape site
 
@@ -452,6 +452,11 @@ Open items and known limits:
   design review L5). One pin taper is listed, the root's via at the
   clock's block pin, 50 nm from the wire of `rst_core_n` against 64 nm
   (run r64).
+- Release 1.8's layout has five design-rule draws, the default one and
+  seeds 1 to 4, all passing, which cover 219 of its 432 windows
+  ([runs/drc_coverage_1.8.txt](runs/drc_coverage_1.8.txt), runs r66 and
+  r70). The last draw still added 23 windows, so the stopping rule is far
+  from reached (finding K4).
 - Release 1.8's reset checks sample every reset cleanly, so the edges one
   later that a late first sample gives are not exercised. The reset edge
   is read at the ports only at a reset during which an output is stalled,
