@@ -183,3 +183,62 @@ beside the clean run, 24 to 25 minutes a draw. Every draw passed (drc 3 of
 
 The stopping rule of five draws in a row without a new window is far from
 reached.
+
+Run r68: clean run of make signoff
+----------------------------------
+
+``make signoff`` ran from a clean clone of 34fc33c on an empty build folder,
+with an empty home folder and only ``PATH`` and ``FLOW_HOME`` set, from
+02:04:23 to 05:02:16, and exited with code 0 after 10,673 s (2 h 58 min).
+It started once release 1.8's layout and record were committed, two hours
+and twenty minutes into its working session. CI (run r69) ran beside it
+for its first 44 minutes, and four design-rule draws (run r70) in its last
+hour and a half. The build folder held 49 GiB at the end. The time of each
+step, from ``build/reports/signoff_steps.txt``:
+
+.. code-block:: none
+
+    layouts 1.0 1.2 150.65 s, exit 0
+    layouts 1.1 1.3 45.61 s, exit 0
+    layouts 1.4 1.5 164.80 s, exit 0
+    layout 1.6 185.71 s, exit 0
+    layout 1.7 165.29 s, exit 0
+    layout 1.8 171.82 s, exit 0
+    chains and spares 34.53 s, exit 0
+    hand-off views 618.74 s, exit 0
+    sign-off qpx_engine_r17 2337.50 s, exit 0
+    sign-off qpx_engine_r18 2462.64 s, exit 0
+    reports 4054.63 s, exit 0
+    sign-off qpx_engine 1808.88 s, exit 0
+    sign-off qpx_engine_r16 2068.78 s, exit 0
+    sign-off qpx_engine_eco1 1839.52 s, exit 0
+    sign-off qpx_engine_r12 1746.48 s, exit 0
+    sign-off qpx_engine_r13 1718.34 s, exit 0
+    sign-off qpx_engine_r14 1825.28 s, exit 0
+    sign-off qpx_engine_r15 1924.18 s, exit 0
+    lanes 9753.64 s, exit 0
+
+Every layout came back at the checksums of its record (first eight hex
+digits of the MD5 sums of ``final/qpx_engine.def`` and ``.v``), release
+1.8's at DEF 7ca1f4c3 and netlist 4a2ffa9d, and every configuration gave
+SIGNOFF PASS with ``--release``:
+
+.. code-block:: none
+
+    SIGNOFF PASS qpx_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS qpx_engine_eco1: 30 passed; ...
+    SIGNOFF PASS qpx_engine_r12: 30 passed; ...
+    SIGNOFF PASS qpx_engine_r13: 30 passed; ...
+    SIGNOFF PASS qpx_engine_r14: 30 passed; ...
+    SIGNOFF PASS qpx_engine_r15: 30 passed; ...
+    SIGNOFF PASS qpx_engine_r16: 30 passed; ...
+    SIGNOFF PASS qpx_engine_r17: 30 passed; ...
+    SIGNOFF PASS qpx_engine_r18: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.8's release run passed lock 2 of 2, frozen 4 of 4, goals 4 of 4,
+record 23 of 23 and LVS 7 of 7, with nothing open. Its hand-off views
+passed, and its LEF abstract equals release 1.7's byte for byte:
+
+.. code-block:: none
+
+    PASS abstract: 1427 pins and the outline of build/handoff_1.8/qpx_engine.lef equal build/handoff_1.7/qpx_engine.lef

@@ -690,3 +690,33 @@ stage.
      - not run
      - not run
      - release_1.8.rst
+   * - r68
+     - 34fc33c, clean checkout
+     - ``make signoff``: nine releases to GDS, sign-off with --release, reports and hand-off views in lanes; exit 0 after 10,673 s
+     - +20.8
+     - 0
+     - +7.5 (FF, shift)
+     - 0
+     - 0
+     - 11,381
+     - release_1.8.rst
+   * - r69
+     - 34fc33c, clean checkout
+     - CI (``.ci/run``), 2,618 s, 25 passed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - release_1.8.rst
+   * - r70
+     - record commit of release 1.8, layout of r64
+     - design-rule draws, seeds 1 to 4 of release 1.8, all passing; 219 of 432 windows
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - release_1.8.rst

@@ -74,8 +74,13 @@ recorded at 370d7a1 (run r66), from the project's reports on that layout
 [runs/release_1.8.rst](runs/release_1.8.rst). Release 1.7's figures are
 those of its records (run r51).
 
-Release 1.8's record run ended in **SIGNOFF PASS**, 29 passed, with release
-1.7's limits unchanged (run r66).
+Release 1.8 is signed off: its release run inside the clean `make signoff`
+of 34fc33c ended in **SIGNOFF PASS**, 30 passed, with nothing open and with
+release 1.7's limits unchanged (lock 2 of 2, frozen 4 of 4, goals 4 of 4,
+record 23 of 23, LVS 7 of 7, run r68), after its record run had passed (29
+passed, run r66). In the same clean run (10,673 s, exit code 0), on the same
+build, the configurations of releases 1.0 to 1.7 gave SIGNOFF PASS with
+`--release` (29, 30, 30, 30, 30, 30, 30 and 30 passed).
 
 | Target | Requirement | Release 1.8 | Release 1.7 | Source |
 |---|---|---|---|---|
@@ -264,26 +269,27 @@ configuration and its record.
 | 1.5 | d8b7c15, with the layout of eff49f4 | `signoff/qpx_engine_r15.toml` | `build/release_1.5/final/` | `make handoff-1.5` | [runs/release_1.5.rst](runs/release_1.5.rst) |
 | 1.6 | 962e896, with the layout of c0e2ee0 | `signoff/qpx_engine_r16.toml` | `build/release_1.6/final/` | `make handoff-1.6` | [runs/release_1.6.rst](runs/release_1.6.rst) |
 | 1.7 | 241ba1e, with the layout of 734a1c4 | `signoff/qpx_engine_r17.toml` | `build/release_1.7/final/` | `make handoff-1.7` | [runs/release_1.7.rst](runs/release_1.7.rst) |
-| 1.8 | 370d7a1, with the layout of a924eb2 | `signoff/qpx_engine_r18.toml` | `build/release_1.8/final/` | `make handoff-1.8` | [runs/release_1.8.rst](runs/release_1.8.rst) |
+| 1.8 | 34fc33c, with the layout of a924eb2 | `signoff/qpx_engine_r18.toml` | `build/release_1.8/final/` | `make handoff-1.8` | [runs/release_1.8.rst](runs/release_1.8.rst) |
 
-Releases 1.0 to 1.6 stay buildable. Their RTL, testbench, constraints and
-flow scripts are frozen. `make signoff` from a clean checkout of 3431d8b
-with an empty build folder (run r58) rebuilt all eight layouts to the DEF
-and netlist checksums of their records (1.0: 3141589d and f3d4afa4; 1.1:
-1a7c4e92 and 7bf18445; 1.2: fca8a084 and 52e618e2; 1.3: 2bb63b78 and
-623cfaa8; 1.4: 6ad5b989 and c4849c36; 1.5: bd376a06 and 42ac4a32; 1.6:
-377c20d9 and 9914f236; 1.7: 2a46726d and ea75dac8), gave SIGNOFF PASS with
-`--release` on all eight configurations, the lock check included (29, 30,
-30, 30, 30, 30, 30 and 30 passed), passed every report and hand-off view,
-and exited with code 0 after 10,260 s (2 h 51 min, from 11:39 to 14:30),
-started in the first minute of its working session. The builds took 15
-min, and the sign-off runs, the reports (4,592 s) and the hand-off views
-(784 s) then ran in three lanes side by side for 9,335 s, with CI beside
-them for the first hour. Its build folder reached 41.9 GiB. Each step's
-time is in runs/release_1.7.rst (run r58). The clean run of 241ba1e (run
-r53) had given the same checksums and verdicts in 9,413 s; the one of
-3431d8b started in an earlier session (run r57) was ended by the machine's
-shutdown in its lanes and has no exit code.
+Releases 1.0 to 1.7 stay buildable. Their RTL, testbench, constraints and
+flow scripts are frozen. `make signoff` from a clean checkout of 34fc33c
+with an empty build folder, an empty home folder and only `PATH` and
+`FLOW_HOME` set (run r68) rebuilt all nine layouts to the DEF and netlist
+checksums of their records (1.0: 3141589d and f3d4afa4; 1.1: 1a7c4e92 and
+7bf18445; 1.2: fca8a084 and 52e618e2; 1.3: 2bb63b78 and 623cfaa8; 1.4:
+6ad5b989 and c4849c36; 1.5: bd376a06 and 42ac4a32; 1.6: 377c20d9 and
+9914f236; 1.7: 2a46726d and ea75dac8; 1.8: 7ca1f4c3 and 4a2ffa9d), gave
+SIGNOFF PASS with `--release` on all nine configurations, the lock check
+included (29, 30, 30, 30, 30, 30, 30, 30 and 30 passed), passed every
+report and hand-off view, and exited with code 0 after 10,673 s (2 h 58
+min, from 02:04 to 05:02). It started two hours and twenty minutes into its
+working session, once release 1.8's layout and record were committed. The
+builds took 15 min, and the sign-off runs, the reports (4,055 s) and the
+hand-off views (619 s) then ran in three lanes side by side for 9,754 s,
+with CI beside them for the first 44 minutes. Its build folder held 49 GiB
+at the end. Each step's time is in runs/release_1.8.rst (run r68). The
+clean run of 3431d8b (run r58) had given the eight earlier releases the
+same checksums and verdicts in 10,260 s.
 
 ## Using the repository
 
