@@ -8,9 +8,9 @@ swaps QP numbers, moves PSNs between the two sequence spaces, flags
 duplicates and out-of-sequence packets, maps ACK, NAK and RNR syndromes, and
 returns the rewritten descriptors on the matching links. A slice holds 512
 resident pairs in four `fakeram_256x128` memories (two `fakeram7_256x256` in
-releases 1.6 and 1.7) and accepts one descriptor per cycle. A register port on its own clock installs, tears down and reads
+releases 1.6 to 1.8) and accepts one descriptor per cycle. A register port on its own clock installs, tears down and reads
 back pairs. The block is one flat hard macro on ASAP7, closed at 850 MHz at
-the ten-year grade, and at 1 GHz in its faster grade, release 1.5.
+the ten-year grade, and at 1 GHz in its faster grade, releases 1.5 to 1.8.
 
 The block has nine releases. Release 1.0 is the first closure. Release 1.1
 is release 1.0 with one ECO: reliable-connection opcode 0x15 is reserved, and
