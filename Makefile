@@ -323,6 +323,9 @@ include flow_1.7/release.mk
 # Release 1.8, release 1.7 with ports that take no transfer during their reset
 include flow_1.8/release.mk
 
+# Release 1.9, release 1.4 with ports that take no transfer during their reset
+include flow_1.9/release.mk
+
 # Die windows that the sign-off design-rule draws covered
 include scripts/drc_coverage.mk
 

@@ -10,17 +10,21 @@
 
 RESET_PORTS_BUILD ?= $(BUILD)/reset_ports
 
-# RTL copies, each a base folder and the patches put on it
-release_1.7_base := $(R17_SOURCE)/rtl
+# RTL copies, each a source folder whose RTL is copied, the patches put on
+# it, the design description whose testbench runs on it and the bench's
+# options. A copy without a description takes release 1.8's, and one without
+# options runs at 1 GHz with the 256x256 model.
+release_1.8_design = $(R18_SOURCE)/design.json
+release_1.7_base := $(R17_SOURCE)
 release_1.7_patches :=
-core_1.7_base := $(R17_SOURCE)/rtl
+core_1.7_base := $(R17_SOURCE)
 core_1.7_patches := reset_ports/reg_port_reset.patch
-register_1.7_base := $(R17_SOURCE)/rtl
+register_1.7_base := $(R17_SOURCE)
 register_1.7_patches := reset_ports/input_ready_reset.patch
 
 RESET_PORTS_BAD := scan_out_high register_sync_late stage_read_swapped ack_twice reads_unanswered ack_in_reset \
   valid_kept
-$(foreach bad,$(RESET_PORTS_BAD),$(eval $(bad)_base := $(R18_SOURCE)/rtl) \
+$(foreach bad,$(RESET_PORTS_BAD),$(eval $(bad)_base := $(R18_SOURCE)) \
   $(eval $(bad)_patches := reset_ports/bad_rtl/$(bad).patch))
 
 # Messages
@@ -58,10 +62,12 @@ reset_ports_name = $(subst /,_,$1)
 reset_ports_copy = $(word 1,$(subst /, ,$1))
 reset_ports_run = $(word 2,$(subst /, ,$1))
 reset_ports_message = $($(word 3,$(subst /, ,$1))_message)
-reset_ports_design = $(if $(filter release_1.8,$1),$(R18_SOURCE)/design.json,$(RESET_PORTS_BUILD)/$1/design.json)
+reset_ports_design = $(or $($1_design),$(RESET_PORTS_BUILD)/$1/design.json)
+reset_ports_template = $(or $($1_template),$(R18_SOURCE)/design.json)
+reset_ports_options = $(if $(filter undefined,$(origin $1_options)),BENCH_PERIOD=+period_ns=1.0 \
+  MEMORY_MODEL=$(R16_MEMORY_MODEL),$($1_options))
 
-RESET_PORTS_BENCH = $(MAKE) --no-print-directory -f tools/bench.mk BENCH_PERIOD=+period_ns=1.0 \
-  MEMORY_MODEL=$(R16_MEMORY_MODEL)
+RESET_PORTS_BENCH = $(MAKE) --no-print-directory -f tools/bench.mk
 
 .PHONY: reset-ports reset-ports-pass reset-ports-fail
 reset-ports: reset-ports-pass reset-ports-fail
@@ -70,20 +76,21 @@ reset-ports: reset-ports-pass reset-ports-fail
 reset-ports-pass: $(addprefix reset-ports-pass-,$(call reset_ports_name,$(RESET_PORTS_PASSES)))
 reset-ports-fail: $(addprefix reset-ports-fail-,$(call reset_ports_name,$(RESET_PORTS_FAILS)))
 
-# A copy takes release 1.8's design.json with its own RTL folder
-$(RESET_PORTS_BUILD)/%/design.json: FORCE $(R17_SOURCE)/design.json $(R18_SOURCE)/design.json
-	@test -n '$($*_base)' || { echo "FAIL no RTL copy named $*"; exit 1; }
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	cp -r $($*_base) $(@D)/rtl
-	for patch in $($*_patches); do patch -p1 -s -d $(@D) < $$patch || exit 1; done
-	sed -e 's|"$(R18_SOURCE)/rtl/|"$(@D)/rtl/|' $(R18_SOURCE)/design.json > $@.tmp
-	! grep -q '"$(R18_SOURCE)/rtl/' $@.tmp
-	mv $@.tmp $@
+# A copy takes its description with its own RTL folder
+define reset_ports_copy_rule
+$(RESET_PORTS_BUILD)/$1/design.json: FORCE $($1_base)/design.json $(call reset_ports_template,$1)
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	cp -r $($1_base)/rtl $$(@D)/rtl
+	for patch in $($1_patches); do patch -p1 -s -d $$(@D) < $$$$patch || exit 1; done
+	sed -e 's|"$(dir $(call reset_ports_template,$1))rtl/|"$$(@D)/rtl/|' $(call reset_ports_template,$1) > $$@.tmp
+	! grep -q '"$(dir $(call reset_ports_template,$1))rtl/' $$@.tmp
+	mv $$@.tmp $$@
+endef
 
 define reset_ports_pass_rule
 reset-ports-pass-$(call reset_ports_name,$1): $(call reset_ports_design,$(call reset_ports_copy,$1))
-	$$(RESET_PORTS_BENCH) bench-run-$(call reset_ports_run,$1) \
+	$$(RESET_PORTS_BENCH) bench-run-$(call reset_ports_run,$1) $(call reset_ports_options,$(call reset_ports_copy,$1)) \
 	  BENCH_DESIGN=$(call reset_ports_design,$(call reset_ports_copy,$1)) \
 	  BENCH_BUILD=$(RESET_PORTS_BUILD)/runs/$(call reset_ports_name,$1) BENCH_FAIL_MESSAGE=
 endef
@@ -91,11 +98,18 @@ endef
 define reset_ports_fail_rule
 reset-ports-fail-$(call reset_ports_name,$1): $(call reset_ports_design,$(call reset_ports_copy,$1))
 	@test -n '$(call reset_ports_message,$1)' || { echo "FAIL no message for $1"; exit 1; }
-	$$(RESET_PORTS_BENCH) bench-run-$(call reset_ports_run,$1) \
+	$$(RESET_PORTS_BENCH) bench-run-$(call reset_ports_run,$1) $(call reset_ports_options,$(call reset_ports_copy,$1)) \
 	  BENCH_DESIGN=$(call reset_ports_design,$(call reset_ports_copy,$1)) \
 	  BENCH_BUILD=$(RESET_PORTS_BUILD)/runs/$(call reset_ports_name,$1) \
 	  BENCH_FAIL_MESSAGE='$(call reset_ports_message,$1)'
 endef
 
-$(foreach entry,$(RESET_PORTS_PASSES),$(eval $(call reset_ports_pass_rule,$(entry))))
-$(foreach entry,$(RESET_PORTS_FAILS),$(eval $(call reset_ports_fail_rule,$(entry))))
+# $(call reset_ports_rules,FAILS,PASSES): the rules of these runs and of their copies
+define reset_ports_rules
+$(foreach copy,$(sort $(foreach entry,$1 $2,$(call reset_ports_copy,$(entry)))),$(if $($(copy)_design),,$(eval \
+  $(call reset_ports_copy_rule,$(copy)))))
+$(foreach entry,$2,$(eval $(call reset_ports_pass_rule,$(entry))))
+$(foreach entry,$1,$(eval $(call reset_ports_fail_rule,$(entry))))
+endef
+
+$(call reset_ports_rules,$(RESET_PORTS_FAILS),$(RESET_PORTS_PASSES))
