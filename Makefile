@@ -269,13 +269,14 @@ equivalence: $(EQUIVALENCE_PASSES)
 # generated constraints must equal their generation, and its patched RTL
 # gets sign-off's RTL checks and its testbench runs in the simulator, and so
 # do release 1.6's, whose memory wrapper gets its word-map test too, release
-# 1.7's, with its testbench patch, and release 1.8's, whose reset tests must
-# fail on release 1.7's RTL.
+# 1.7's, with its testbench patch, and those of releases 1.8 and 1.9, whose
+# reset tests must fail on the RTL of releases 1.7 and 1.4.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 CI_STEPS := signoff-rtl flow-ci equivalence signoff-early xcheck eco-signoff-rtl release-1.2-ci release-1.2-equivalence \
   release-1.3-ci release-1.3-equivalence release-1.4-ci release-1.4-equivalence release-1.4-rtl \
   constraints-1ghz-check release-1.5-rtl release-1.5-bench release-1.6-rtl release-1.6-bench release-1.6-word-map \
-  release-1.7-rtl release-1.7-bench memory-clock release-1.8-rtl release-1.8-bench reset-ports
+  release-1.7-rtl release-1.7-bench memory-clock release-1.8-rtl release-1.8-bench reset-ports \
+  release-1.9-rtl release-1.9-bench reset-ports-850
 
 ci:
 	@passed=0; failed=0; \

@@ -3,6 +3,9 @@
 #
 #   make release-1.9             the release's layout to GDS with release 1.3's spares
 #   make reset-ports-850         the reset tests fail on release 1.4's RTL and pass on release 1.9's
+#   make release-1.9-reports     the project's reports, the chain trace and the spare report on its layout
+#   make handoff-1.9             its hand-off views, with the abstract compared with release 1.4's
+#   make picture-1.9             its layout picture with the spares marked
 #
 # The release's own make runs release 1.2's make in a build folder of its own,
 # as release 1.5's does.
@@ -69,3 +72,40 @@ release-1.9: $(R19_SOURCE)/design.json
 # Proofs of the synthesized, placed and final netlists against the patched RTL
 release-1.9-equivalence: release-1.9
 	$(R19_MAKE) equivalence release-1.3-proof
+
+# Reports
+# The chains are traced from the final layout, the floorplan is the
+# release's own, and the workload is the patched testbench's at 850 MHz.
+R19_REPORT_INPUTS = REPORT_DIR=$(abspath $(R19_DIR))/reports REPORT_DEF=$(abspath $(R19_DIR))/final/$(DESIGN).def \
+  REPORT_NETLIST=$(abspath $(R19_DIR))/final/$(DESIGN).v REPORT_GDS=$(abspath $(R19_DIR))/final/$(DESIGN).gds \
+  REPORT_SPEF_SLOW=$(R19_SPEF) REPORT_SPEF_FAST=$(R19_SPEF) REPORT_CHAINS=$(abspath $(R19_DIR))/chains/scan_chains.tsv \
+  REPORT_FLOORPLAN_DEF=$(R19_FLOW_RESULTS)/base/2_floorplan.def HOLD_BUFFER_MAX=$(R12_HOLD_BUFFER_MAX) \
+  WORKLOAD_SOURCES="$(addprefix $(abspath $(R19_SOURCE))/,rtl/qpx_pkg.sv tb/qpx_ref_model.sv tb/qpx_tb.sv)"
+R19_SPEF = $(R19_FLOW_RESULTS)/$(R13_VARIANT)/6_final.spef
+
+$(R19_DIR)/chains/scan_chains.tsv: $(R19_DIR)/final/$(DESIGN).def scripts/trace_chains.tcl
+	@mkdir -p $(@D)
+	env TRACE_LEFS="$(REPORT_LEFS)" TRACE_DEF=$< TRACE_CHAINS=$@.tmp TRACE_ORDER=$(@D)/scan_order.tsv \
+	  TRACE_COUNT=$(SCAN_CHAIN_COUNT) $(call open_script,scripts/trace_chains.tcl,$(@D)/trace.log)
+	@grep -E '^(PASS|FAIL) trace_chains' $(@D)/trace.log
+	mv $@.tmp $@
+
+release-1.9-reports: release-1.9 $(R19_DIR)/chains/scan_chains.tsv
+	$(R19_MAKE) -k vt-mix clock-layer-report clock-tree-report eol-report idle-power scan-shift power-groups \
+	  clock-spacing unit-slack spare-report-run $(R19_REPORT_INPUTS)
+
+# Hand-off views
+# Release 1.4's abstract, from make handoff, which the new one must equal
+handoff-1.9: release-1.9 $(R19_DIR)/chains/scan_chains.tsv handoff
+	$(R19_MAKE) handoff-views $(R19_REPORT_INPUTS) HANDOFF_DIR=$(abspath $(BUILD))/handoff_1.9
+	python3 scripts/compare_abstracts.py --reference $(BUILD)/handoff/$(DESIGN).lef \
+	  --candidate $(BUILD)/handoff_1.9/$(DESIGN).lef > $(BUILD)/handoff_1.9/abstract_1.4.txt \
+	  || { cat $(BUILD)/handoff_1.9/abstract_1.4.txt; exit 1; }
+	@tail -n 1 $(BUILD)/handoff_1.9/abstract_1.4.txt
+
+# Layout picture of release 1.9 with its spares marked
+picture-1.9: release-1.9 scripts/layout_picture.tcl
+	rm -f runs/layout_1.9.png
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(R19_DIR)/final/$(DESIGN).def PICTURE_PNG=runs/layout_1.9.png \
+	  PICTURE_SPARES='spare_*' openroad -gui -no_init scripts/layout_picture.tcl > $(R19_DIR)/picture.log 2>&1
+	@test -s runs/layout_1.9.png

@@ -501,13 +501,14 @@ $(HANDOFF_CHECK_DIR)/sdc_%.pass: $(HANDOFF_DIR)/$(DESIGN).%.sdc $(HANDOFF_DIR)/$
 # require, from synthesis to the GDS, then the ECO of release 1.1 on release
 # 1.0 and the spares of release 1.3 on release 1.2, then release 1.4's fix on
 # release 1.3 beside release 1.5's own layout, then release 1.6's, whose
-# pins come from release 1.5's floorplan, then release 1.7's, whose pin order
-# comes from release 1.6's, and release 1.8's in release 1.7's floorplan. The
+# pins come from release 1.5's floorplan, beside release 1.9's in release
+# 1.4's outline, then release 1.7's, whose pin order comes from release
+# 1.6's, and release 1.8's in release 1.7's floorplan. The
 # scan chains and the abstracts that two lanes below would both need are made
-# next. Then three lanes run side by side: the sign-off command on the nine
+# next. Then three lanes run side by side: the sign-off command on the ten
 # configurations with the release bars, two at a time, each with its log
 # under the reports folder; the reports of every layout; and the chain of
-# hand-off views, each compared with the release before it. Three sign-off
+# hand-off views, each compared with the release that it follows. Three sign-off
 # runs side by side on five threads each took the 47 GB machine out of
 # memory, since each run holds about 7 GB in its main process and about 2 GB
 # in each timing session, so the reports and views have one lane each. Every
@@ -516,15 +517,16 @@ $(HANDOFF_CHECK_DIR)/sdc_%.pass: $(HANDOFF_DIR)/$(DESIGN).%.sdc $(HANDOFF_DIR)/$
 # even under -n.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_PARALLEL ?= 2
-SIGNOFF_CONFIGS = $(R18_SIGNOFF_CONFIG) $(R17_SIGNOFF_CONFIG) $(R16_SIGNOFF_CONFIG) $(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG) \
+SIGNOFF_CONFIGS = $(R19_SIGNOFF_CONFIG) $(R18_SIGNOFF_CONFIG) $(R17_SIGNOFF_CONFIG) $(R16_SIGNOFF_CONFIG) $(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG) \
   $(R12_SIGNOFF_CONFIG) $(R13_SIGNOFF_CONFIG) $(R14_SIGNOFF_CONFIG) $(R15_SIGNOFF_CONFIG)
 SIGNOFF_STEPS = $(abspath $(REPORT_DIR))/signoff_steps.txt
 SIGNOFF_SHARED = $(R14_DIR)/chains/scan_chains.tsv $(R14_DIR)/reports/spare_report.pass \
   $(R15_DIR)/chains/scan_chains.tsv $(R16_DIR)/chains/scan_chains.tsv $(R17_DIR)/chains/scan_chains.tsv \
-  $(R18_DIR)/chains/scan_chains.tsv
-SIGNOFF_REPORTS = release-1.8-reports release-1.7-reports release-1.6-reports release-1.5-reports release-1.4-reports \
+  $(R18_DIR)/chains/scan_chains.tsv $(R19_DIR)/chains/scan_chains.tsv
+SIGNOFF_REPORTS = release-1.9-reports release-1.8-reports release-1.7-reports release-1.6-reports release-1.5-reports release-1.4-reports \
   release-1.3-reports release-1.2-reports eco-reports reports
-SIGNOFF_HANDOFFS = handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3 handoff handoff-1.5 handoff-1.6 handoff-1.7 handoff-1.8
+SIGNOFF_HANDOFFS = handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3 handoff handoff-1.5 handoff-1.6 handoff-1.7 \
+  handoff-1.8 handoff-1.9
 
 # $(call signoff_step,NAME): the time of the command behind it, added to the steps file
 signoff_step = mkdir -p $(abspath $(REPORT_DIR)) && /usr/bin/time -a -o $(SIGNOFF_STEPS) -f "$(1) %e s, exit %x"
@@ -536,7 +538,7 @@ signoff:
 	$(call signoff_step,layouts 1.0 1.2) $(MAKE) --no-print-directory -j2 final release-1.2
 	$(call signoff_step,layouts 1.1 1.3) $(MAKE) --no-print-directory -j2 eco release-1.3
 	$(call signoff_step,layouts 1.4 1.5) $(MAKE) --no-print-directory -j2 release-1.4 release-1.4-synth release-1.5
-	$(call signoff_step,layout 1.6) $(MAKE) --no-print-directory release-1.6
+	$(call signoff_step,layouts 1.6 1.9) $(MAKE) --no-print-directory -j2 release-1.6 release-1.9
 	$(call signoff_step,layout 1.7) $(MAKE) --no-print-directory release-1.7
 	$(call signoff_step,layout 1.8) $(MAKE) --no-print-directory release-1.8
 	$(call signoff_step,chains and spares) $(MAKE) --no-print-directory $(SIGNOFF_SHARED)
