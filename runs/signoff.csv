@@ -186,3 +186,23 @@ qpx_engine_r18,standard_cell_power_mw,37.1809
 qpx_engine_r18,synth_cells,49301
 qpx_engine_r18,timed_endpoints,70897
 qpx_engine_r18,wire_length_um,775037
+qpx_engine_r19,bench_alt_bank_rate_pct,100
+qpx_engine_r19,bench_full_end_ns,17077
+qpx_engine_r19,bench_full_start_ns,14975
+qpx_engine_r19,bench_idle_end_ns,19213
+qpx_engine_r19,bench_idle_start_ns,17114
+qpx_engine_r19,bench_latency_cycles,7
+qpx_engine_r19,bench_same_bank_burst,14
+qpx_engine_r19,cell_area_um2,11483.2
+qpx_engine_r19,core_area_um2,39436.1
+qpx_engine_r19,die_area_um2,40301.3
+qpx_engine_r19,excepted_endpoints,4765
+qpx_engine_r19,exceptions,18
+qpx_engine_r19,hold_slack_ns,0.010406
+qpx_engine_r19,max_delays_ns,1.176
+qpx_engine_r19,period_ns,1.176
+qpx_engine_r19,power_mw,90.4176
+qpx_engine_r19,setup_slack_ns,0.025062
+qpx_engine_r19,synth_cells,48687
+qpx_engine_r19,timed_endpoints,70614
+qpx_engine_r19,wire_length_um,715962
