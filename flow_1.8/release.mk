@@ -24,7 +24,7 @@ release-1.8-source: $(R18_SOURCE)/design.json
 
 $(R18_DIR)/stamps/source: FORCE $(R17_SOURCE)/design.json
 	@mkdir -p $(@D)
-	@$(STAMP) $@ --file $(R17_SOURCE)/design.json $(R17_RTL_FILES) $(R17_SOURCE)/tb/qpx_tb.sv $(R18_PATCHES)
+	@$(STAMP) $@ --file $(R17_SOURCE)/design.json $(R17_RTL_FILES) $(addprefix $(R17_SOURCE)/tb/,$(notdir $(wildcard tb/*.sv))) $(R18_PATCHES)
 
 $(R18_SOURCE)/design.json: $(R18_DIR)/stamps/source
 	rm -rf $(R18_SOURCE)

@@ -27,7 +27,7 @@ release-1.9-source: $(R19_SOURCE)/design.json
 
 $(R19_DIR)/stamps/source: FORCE $(R14_SOURCE)/design.json
 	@mkdir -p $(@D)
-	@$(STAMP) $@ --file $(R14_SOURCE)/design.json $(R14_RTL_FILES) $(R14_SOURCE)/tb/qpx_tb.sv $(R19_PATCHES)
+	@$(STAMP) $@ --file $(R14_SOURCE)/design.json $(R14_RTL_FILES) $(addprefix $(R14_SOURCE)/tb/,$(notdir $(wildcard tb/*.sv))) $(R19_PATCHES)
 
 $(R19_SOURCE)/design.json: $(R19_DIR)/stamps/source
 	rm -rf $(R19_SOURCE)
