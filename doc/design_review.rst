@@ -1290,8 +1290,11 @@ found R1 to R13, and the plan in the specification is the revised one.
        1.6's draws went on with seed 19 (passed, 299 of 418 windows)
        (``runs/drc_coverage_1.7.txt``, ``runs/drc_coverage_1.6.txt``).
        Release 1.8 has the default draw and seeds 1 to 4, all passing, for
-       219 of 432 windows (``runs/drc_coverage_1.8.txt``).
-     - drc draws, runs r52, r60 and r70
+       219 of 432 windows (``runs/drc_coverage_1.8.txt``). Release 1.9 has
+       the default draw and seeds 1 to 20, all passing, for 326 of 418
+       windows, and its last five draws added 1, 5, 5, 1 and 4
+       (``runs/drc_coverage_1.9.txt``).
+     - drc draws, runs r52, r60, r70 and r76
    * - K5
      - Release 1.6's worst path is the Ethernet ready input at +12.1 ps,
        below its plan mark of +15 ps.
@@ -1311,8 +1314,9 @@ Release 1.7's register port and input buffers were read against the
 interface's *Register port* and *Resets* sections, and its testbench
 against the specification's *Scan* section, after its release (L1 to L3).
 Release 1.8 mends L1 and L2 in the RTL and L3 in the testbench, and
-releases 1.0 to 1.7 keep all three. L4 to L7 came up while release 1.8 was
-built.
+release 1.9 does the same in release 1.4's function at 850 MHz. Releases
+1.0 to 1.7 keep all three. L4 to L7 came up while release 1.8 was built,
+and L8 while release 1.9 was.
 
 .. list-table::
    :header-rows: 1
@@ -1333,18 +1337,20 @@ built.
      - serious
      - ``reset_ports/reg_port_reset.patch``: the port takes a request and
        loads ``READBACK`` only while its reset is inactive.
-     - ``reg_reset_sweep`` and ``resets``, which fail on release 1.7
-       (``make reset-ports``)
+     - ``reg_reset_sweep`` and ``resets``, which fail on releases 1.7 and
+       1.4 (``make reset-ports``, ``make reset-ports-850``)
    * - L2
      - Input ``ready`` was a register that the core reset cleared at the
        same edge at which it cleared the input buffer, so a descriptor
        taken at that edge was lost.
      - moderate
-     - ``reset_ports/input_ready_reset.patch``: the core reset takes a third
-       synchronizer flop, and the second holds ``ready`` low one edge
-       before the reset reaches the logic.
+     - ``reset_ports/input_ready_reset.patch``, and
+       ``reset_ports_850/input_ready_reset.patch`` for release 1.4's slice:
+       the core reset takes a third synchronizer flop, and the second holds
+       ``ready`` low one edge before the reset reaches the logic.
      - ``core_reset_sweep``, which reads the reset edge at a stalled
-       output and fails on release 1.7 (``make reset-ports``)
+       output and fails on releases 1.7 and 1.4 (``make reset-ports``,
+       ``make reset-ports-850``)
    * - L3
      - The testbench no longer checked that ``scan_out`` is low in
        functional mode, so a stitch without the ``scan_en`` gate would pass
@@ -1392,3 +1398,13 @@ built.
      - Not mended. A test would have to watch the payload clocks, which the
        testbench cannot see on a netlist.
      - none (run r66)
+   * - L8
+     - The core reset's crossing gives the reason "two-flop synchronizer"
+       where releases 1.8 and 1.9 have three flops. Release 1.8's sign-off
+       configuration copies the reason from the shared part, and release
+       1.9's includes that part. The check is the same, since the pin still
+       enters the first flop.
+     - minor
+     - Listed. The shared part is a locked file, and release 1.8's
+       configuration stays as it was released.
+     - none

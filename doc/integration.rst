@@ -12,6 +12,52 @@ the west and east edges beside it.
 Figures marked with a run come from the routed layout of that run, and the
 last section names the command that writes each of them.
 
+Release 1.9
+-----------
+
+Release 1.9 is a drop-in for release 1.4 in the 850 MHz grade: the same
+die, ports, pins, pin order, memories and constraints (sign-off's frozen
+check against release 1.4's layout, run r73). The LEF abstract of ``make
+handoff-1.9`` equals release 1.4's from ``make handoff`` byte for byte, and
+``scripts/compare_abstracts.py`` finds its 1,427 pins and outline equal
+(run r74). The resets change at the pins as
+release 1.8's did against release 1.7.
+
+.. list-table:: Resets of release 1.9 against release 1.4, edges counted after the pin changes, with a clean first sample
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4
+     - Release 1.9
+   * - Core reset reaches the logic
+     - third ``clk_core`` edge after the fall of ``rst_core_n``
+     - fourth
+   * - Input ``ready``
+     - high at the third edge, where a descriptor taken is lost; low after it
+     - low after the third edge, so low at every edge at which the logic is
+       in reset
+   * - Output ``valid``
+     - low after the third edge
+     - low after the fourth edge
+   * - End of the core reset and sweep
+     - as the interface gives
+     - one edge later, within the bound of 270 cycles
+   * - Register-port request during its reset
+     - acted on: data a cycle before ``reg_ack``, ``STAGE`` written
+     - ignored; the first request is taken at the third ``clk_reg`` edge
+       after the rise of ``rst_reg_n``
+
+The layout is new, so the netlist, SPEF, GDS and timing views are new, and
+every mask differs from release 1.4's. The scan chains keep their ports,
+clocks and count (16 chains, 15,759 flops). Their order is new, so the test
+program takes release 1.9's scan order from ``build/release_1.9/chains/``.
+The 138 spare groups of release 1.3's plan are placed again, and all of
+them are free. Clock insertion at SS is 256.7 ps with 35.0 ps of skew over
+the core's registers, and 163.4 ps with 20.7 ps at FF (run r72). The
+standard cells burn 30.952 mW at full load (sign-off's ``power_mw`` 90.418
+mW with the memories as it adds them), and the static drop is 0.754% on the
+worse rail (run r73).
+
 Release 1.8
 -----------
 
@@ -664,10 +710,10 @@ Resets
 
 Both resets are asynchronous, active low, and pass a synchronizer in their
 own domain, of two flops for the register-port reset and for the core reset
-before release 1.8, and of three for the core reset from release 1.8. When
-both are asserted, ``rst_core_n`` stays low until
-``rst_reg_n`` has been low for 4 ``clk_reg`` cycles, and the engine then
-starts as after a core reset.
+in releases 1.0 to 1.7, and of three for the core reset in releases 1.8 and
+1.9. When both are asserted, ``rst_core_n`` stays low until ``rst_reg_n``
+has been low for 4 ``clk_reg`` cycles, and the engine then starts as after
+a core reset.
 
 .. list-table::
    :header-rows: 1

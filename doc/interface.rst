@@ -467,8 +467,8 @@ Resets
 ------
 
 Both resets are asserted asynchronously at the port and pass a synchronizer
-in their own domain, three flops for the core reset (two before release 1.8)
-and two for the register-port reset. All flops reset synchronously. Data
+in their own domain, three flops for the core reset (two in releases 1.0 to
+1.7) and two for the register-port reset. All flops reset synchronously. Data
 registers (descriptor payloads, contexts, ``STAGE`` and ``READBACK``) have no
 reset.
 
@@ -480,9 +480,10 @@ at the fourth, so no descriptor is taken at an edge at which the logic
 behind its input is in reset. Output ``valid`` is low from the fourth edge.
 Both count from a clean first synchronizer sample, and come one edge later
 otherwise. They stay low until the end of the initialization sweep. A
-descriptor accepted before the reset reaches the logic is cleared. Before
-release 1.8 the reset reaches the logic at the third edge, while input
-``ready`` can still be high, and a descriptor taken at that edge is lost.
+descriptor accepted before the reset reaches the logic is cleared. In
+releases 1.0 to 1.7 the reset reaches the logic at the third edge, while
+input ``ready`` can still be high, and a descriptor taken at that edge is
+lost.
 After the synchronized reset ends, each slice writes
 all 256 rows of its four memories with zeros in 256 cycles, so a core reset
 tears down every pair and a read of any pair then returns zeros. Input ``ready`` rises no later than 270 cycles after the
@@ -510,9 +511,9 @@ The reset ends at the second ``clk_reg`` edge after ``rst_reg_n`` rises (the
 third when the first synchronizer stage samples the rise late), and the port
 takes its first request at the next edge. A request that the port sees while
 it is in reset has no effect, and ``reg_rdata`` stays zero until the cycle of
-``reg_ack``, also for a request held through the reset. Before release 1.8 a
-request seen during the reset could load ``STAGE`` and the read data, and
-``READBACK`` could load at the edge at which the reset first acts.
+``reg_ack``, also for a request held through the reset. In releases 1.0 to
+1.7 a request seen during the reset can load ``STAGE`` and the read data,
+and ``READBACK`` can load at the edge at which the reset first acts.
 The core keeps running: a command that the core has already taken completes
 there, and its acknowledge is discarded. A ``COMMAND`` write cut off by the
 reset may or may not run in the core, and a cut read may leave ``READBACK``

@@ -393,10 +393,11 @@ Resets
 
 Each reset pin passes a synchronizer in its own domain, and every flop
 resets synchronously. The register-port reset takes two flops, and so does
-the core reset before release 1.8. From release 1.8 the core reset takes
-three, and the second holds the input buffers' ``ready`` low one edge
-before the reset reaches them (see *Release 1.8*). With ``scan_mode`` high
-the synchronizer is bypassed. Minimum lengths, from the interface document:
+the core reset in releases 1.0 to 1.7. In releases 1.8 and 1.9 the core
+reset takes three, and the second holds the input buffers' ``ready`` low
+one edge before the reset reaches them (see *Release 1.8*). With
+``scan_mode`` high the synchronizer is bypassed. Minimum lengths, from the
+interface document:
 
 .. list-table::
    :header-rows: 1
@@ -407,9 +408,9 @@ the synchronizer is bypassed. Minimum lengths, from the interface document:
    * - ``rst_core_n``
      - 4 ``clk_core`` cycles
      - one edge to be sampled, two synchronizer stages, one gate latch phase
-       and one edge at the gated registers. The third flop of release 1.8
-       delays the reset by one edge and does not shorten it. With ``rst_reg_n`` also low, it
-       lasts until ``rst_reg_n`` has been low for 4 ``clk_reg`` cycles, so
+       and one edge at the gated registers. The third flop of releases 1.8
+       and 1.9 delays the reset by one edge and does not shorten it. With
+       ``rst_reg_n`` also low, it lasts until ``rst_reg_n`` has been low for 4 ``clk_reg`` cycles, so
        that the register side's request is low before the core leaves reset.
    * - ``rst_reg_n``
      - 4 ``clk_reg`` cycles
@@ -2686,3 +2687,84 @@ Synthesis mapped the changed netlist with more and smaller cells, so the
 count rose by 5% while the area fell by 1%. The reset checks fail on
 release 1.7's RTL and pass on release 1.8's (run r65), and the ``scan_out``
 check fails on the routed netlist without one chain's gate (run r67).
+
+Release 1.9
+-----------
+
+Release 1.9 is release 1.4 with release 1.8's two port repairs and its
+``scan_out`` check, so the 850 MHz grade gets what release 1.8 gave the
+1 GHz one (design review, L1 to L3). The function otherwise, the eight
+256x128 memories, the grade, the constraints, the limits, the ports, the
+pins and the outline are release 1.4's.
+
+RTL and edges
+~~~~~~~~~~~~~
+
+Release 1.4's register port, top level and reset synchronizer are the same
+files as release 1.7's, so release 1.8's register-port patch applies as it
+is. Release 1.4's input buffers have no payload clock gates, so the
+input-ready change is written again for its slice. As in release 1.8, the
+core reset takes a third flop, and the second holds ``ready`` low through
+the buffers' ``hold`` input. The edges are therefore those of release 1.8 against release 1.7.
+With a clean first sample, input ``ready`` falls after the third
+``clk_core`` edge after ``rst_core_n`` falls, and the reset and output
+``valid`` act at the fourth, where release 1.4 acts at the third. The
+register port takes its first request at the third ``clk_reg`` edge after
+the rise of ``rst_reg_n`` and ignores every request seen during its reset.
+
+Layout and checks
+~~~~~~~~~~~~~~~~~
+
+Release 1.9 is a new synthesis and layout with release 1.2's flow,
+settings and hooks, followed by release 1.3's spare stage. Release 1.0's
+floorplan sizes the die from the netlist's area, so release 1.5's floorplan,
+which holds release 1.4's die and core, places the memories and pins
+instead. Sign-off uses the 850 MHz limits, and its frozen check holds
+release 1.4's ports, pins, pin order and outline. ``make handoff-1.9``
+compares the new LEF with release 1.4's from ``make handoff``. ``make
+reset-ports-850`` runs release 1.8's reset checks at 850 MHz on release
+1.4's RTL, on each RTL patch alone and on bad copies (see
+``reset_ports_850``).
+
+Release 1.4 came from release 1.3 by metal alone, so the new layout gives up
+its mask-level relation to releases 1.2 to 1.4. The 138 spare groups are
+placed again by release 1.3's plan, and all of them are free. Release 1.2's
+payload-gate hook gates the payload flops that synthesis leaves on the
+free-running clock, 1,120 of them in release 1.9 against 800 in release
+1.2, with 98 gates.
+
+Outcome
+~~~~~~~
+
+The layout of the release passed sign-off's record run (run r73) and the
+project's reports (run r72). Against release 1.4's records:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.9
+   * - Setup at SS, hold at FF
+     - +43.4 ps, +8.7 ps
+     - +25.1 ps, +10.4 ps
+   * - Synthesized cells, cell area, wire
+     - 47,667, 11,466 um2, 686,264 um
+     - 48,687, 11,483 um2, 715,962 um
+   * - Standard-cell power at full load, idle share
+     - 30.499 mW, 8.8%
+     - 30.952 mW, 9.2%
+   * - Clock latency and skew at SS
+     - 263.3 ps, 39.1 ps
+     - 256.7 ps, 35.0 ps
+   * - Hold buffers, SLVT share
+     - 1,098, 2.1%
+     - 1,728, 1.6%
+   * - Static IR drop, worse rail
+     - 0.753%
+     - 0.754%
+
+Every figure is within the 850 MHz limits. The worst setup path runs from
+a slice's write-back MSN offset into the format stage, which the repairs do
+not touch, so the lower margin comes from the new synthesis and placement. The reset checks fail on release 1.4's RTL
+and pass on release 1.9's (run r71).

@@ -12,7 +12,7 @@ releases 1.6 to 1.8) and accepts one descriptor per cycle. A register port on it
 back pairs. The block is one flat hard macro on ASAP7, closed at 850 MHz at
 the ten-year grade, and at 1 GHz in its faster grade, releases 1.5 to 1.8.
 
-The block has nine releases. Release 1.0 is the first closure. Release 1.1
+The block has ten releases. Release 1.0 is the first closure. Release 1.1
 is release 1.0 with one ECO: reliable-connection opcode 0x15 is reserved, and
 a descriptor that carries it now takes the slow path, where release 1.0
 translated it (see [eco/op15_slow_path](eco/op15_slow_path/README.rst)).
@@ -49,8 +49,17 @@ edge before the reset reaches the input buffers. Its testbench checks both
 and checks again that `scan_out` is low in functional mode. It is a new
 layout of release 1.7's flow in release 1.7's outline, pins and ports, with
 the patches in [reset_ports](reset_ports/README.rst) and `flow_1.8/`
-(specification, *Release 1.8*). Releases 1.0 to 1.7 keep both reset
-defects, and their testbenches do not check `scan_out`.
+(specification, *Release 1.8*). Release 1.9 is release 1.4 with the same
+two ports mended and the same `scan_out` check. It keeps release 1.4's
+function, eight memories, 850 MHz grade, outline, pins and ports, and it is
+a new layout of release 1.2's flow, with the patches in
+[reset_ports_850](reset_ports_850/README.rst) and `flow_1.9/`
+(specification, *Release 1.9*). Releases 1.0 to 1.7 keep both reset
+defects, and their testbenches do not check `scan_out`. The release with
+both mended is release 1.9 in the 850 MHz grade and release 1.8 in the
+1 GHz grade.
+
+<img src="runs/layout_1.9.png" alt="Routed block of release 1.9 in release 1.4's outline: the eight 256x128 memories in blue, standard-cell density in grey, clock tree in red, spare cells in green" width="360">
 
 <img src="runs/layout_1.8.png" alt="Routed block of release 1.8 in release 1.7's landscape site: the four 256x256 memories in blue, standard-cell density in grey, clock tree in red, spare cells in green" width="480">
 
@@ -63,6 +72,43 @@ defects, and their testbenches do not check `scan_out`.
 <img src="runs/layout_1.4.png" alt="Routed block of release 1.4: memories in blue, standard-cell density in grey, clock tree in red, spare cells in green, used spares in orange, the fix's new wires in purple" width="360"> <img src="runs/layout_1.4_fix.png" alt="The corner of release 1.4 around the register port: the fix's new wires in purple between spare groups 33, 34 and 43" width="360">
 
 ## Targets and results
+
+### Release 1.9, the 850 MHz grade with ports that take no transfer during their reset
+
+The figures of release 1.9 come from its record run, `signoff run
+signoff/qpx_engine_r19.toml --record`, on the layout built at 28d4ada and
+recorded at ca82a8b (run r73), from the project's reports on that layout
+(run r72), from the reset checks (run r71) and from the design-rule draws
+(run r76). See [runs/release_1.9.rst](runs/release_1.9.rst). Release 1.4's
+figures are those of its records (runs r25 to r28).
+
+Release 1.9 is signed off: its release run inside the clean `make signoff`
+of ca82a8b ended in **SIGNOFF PASS**, 30 passed, with nothing open and with
+the 850 MHz limits unchanged (lock 2 of 2, frozen 4 of 4, goals 3 of 3,
+record 22 of 22, LVS 7 of 7, run r74), after its record run had passed (29
+passed, run r73). In the same clean run (12,823 s, exit code 0), on the same
+build, the configurations of releases 1.0 to 1.8 gave SIGNOFF PASS with
+`--release` (29 passed for release 1.0 and 30 for each of the others).
+
+| Target | Requirement | Release 1.9 | Release 1.4 | Source |
+|---|---|---|---|---|
+| Register port during its reset | no request acted on; `reg_rdata` 0 outside `reg_ack` | met: a read raised in the first cycle after the reset or held through it is taken at the third edge after the rise and acknowledged at the fourth, with `reg_rdata` 0 before; a `STAGE` write seen only during the reset leaves the word | data a cycle early; the write taken | `reg_reset_sweep`, `resets`; `make reset-ports-850` |
+| Input `ready` at the core reset | low at every edge at which the logic behind it is in reset | met: `ready` low from the third edge after the fall, the reset at the fourth | `ready` high at the edge at which the reset acts | `core_reset_sweep`; `make reset-ports-850` |
+| `scan_out` in functional mode | low, checked on the RTL and the netlists | checked in every test, on the RTL and on both netlists | not checked | sign-off bench and gatesim |
+| Outline, ports, pins | release 1.4's | frozen check 4 of 4 against release 1.4's layout; LEF abstract byte-equal to release 1.4's, with its 1,427 pins and outline equal (run r74) | | record run, `make handoff-1.9` |
+| Core clock | 850 MHz at SS 0.63 V 100 C, hold also at FF | setup +25.1 ps at SS, +226.9 at TT, +302.2 at FF, worst path a write-back MSN offset into the format stage; hold +10.4 ps at FF, +35.5 at SS | setup +43.4 ps; hold +8.7 ps at FF | record run |
+| Modes | functional, and scan shift at 100 MHz | shift setup +939.2 ps at SS, shift hold +10.5 ps at FF | +883.7, +9.9 | record run |
+| Function, latency, throughput | release 1.4's; at most 8 cycles; one descriptor per cycle per slice | the patched testbench passes in both simulators and on both netlists; 7 cycles; 100%; same-bank burst 14 | 7 cycles, 100%, 14 | sign-off bench, gatesim |
+| Coverage, mutants | sign-off's bars | 99.5% of lines, 97.9% of branches; 30 of 30 mutants, 20 of 20 in control | | record run |
+| Standard-cell power at full load | | 30.952 mW (sign-off's `power_mw` 90.418 with the eight memories) | 30.499 mW (89.948) | record run |
+| Idle power, gated flops | at most 15%, at least 90% | 9.2%, 99.0% of 15,759 | 8.8%, 99.0% of 15,758 | idle-power report |
+| Static IR drop | 3% per rail | 0.754% on the worse rail | 0.753% | record run |
+| Clock tree | trunk on M5 to M7 | 768 of 768 trunk nets on M5 to M7; latency 256.7 ps and skew 35.0 ps at SS; 5,768 places below the spacing rule, all on pieces tapered at pins, no trunk via | 499 of 499; 263.3 ps, 39.1 ps | clock-layer, clock-tree and clock-spacing reports |
+| Grade | 4% aging, 150 ps data and 80 ps clock slew | met: end-of-life report passes at both corners and modes | met | end-of-life report |
+| Hold buffers, SLVT | at most 2,169; at most 32% | 1,728; 1.6% | 1,098; 2.1% | power-groups and Vt reports |
+| Spares | release 1.3's plan, R = 18 um | 138 groups, all free; 11 kinds within R, 16.93 um at worst | 14 used, three kinds listed beyond R | spare report |
+| Cells, area, wire | | 48,687 synthesized; 11,483 um2; 715,962 um | 47,667; 11,466 um2; 686,264 um | record run |
+| DRC, LVS | no violation beyond a stock block's; draws to the stopping rule | 0 router and 0 DRC violations; LVS clean; 21 draws pass and cover 326 of 418 windows; stopping rule not reached | release 1.3's base: 40 draws, 337 of 418 windows | record run, drc draws (run r76) |
 
 ### Release 1.8, ports that take no transfer during their reset
 
@@ -84,7 +130,7 @@ build, the configurations of releases 1.0 to 1.7 gave SIGNOFF PASS with
 
 | Target | Requirement | Release 1.8 | Release 1.7 | Source |
 |---|---|---|---|---|
-| Register port during its reset | no request acted on; `reg_rdata` 0 outside `reg_ack` | met: a read raised in the first cycle after the reset or held through it is answered at the third edge after the rise with `reg_rdata` 0 before; a `STAGE` write seen only during the reset leaves the word | data a cycle early; the write taken | `reg_reset_sweep`, `resets`; `make reset-ports` |
+| Register port during its reset | no request acted on; `reg_rdata` 0 outside `reg_ack` | met: a read raised in the first cycle after the reset or held through it is taken at the third edge after the rise and acknowledged at the fourth, with `reg_rdata` 0 before; a `STAGE` write seen only during the reset leaves the word | data a cycle early; the write taken | `reg_reset_sweep`, `resets`; `make reset-ports` |
 | Input `ready` at the core reset | low at every edge at which the logic behind it is in reset | met: `ready` low from the third edge after the fall, the reset at the fourth | `ready` high at the edge at which the reset acts | `core_reset_sweep`; `make reset-ports` |
 | `scan_out` in functional mode | low, checked on the RTL and the netlists | checked in every test; fails without a chain's gate | not checked | sign-off gatesim, `make scan-out-netlist` |
 | Site, ports, pins, outline | release 1.7's | frozen check 4 of 4 against release 1.7's layout; LEF abstract byte-equal to release 1.7's | | record run, `make handoff-1.8` (run r68) |
@@ -270,26 +316,28 @@ configuration and its record.
 | 1.6 | 962e896, with the layout of c0e2ee0 | `signoff/qpx_engine_r16.toml` | `build/release_1.6/final/` | `make handoff-1.6` | [runs/release_1.6.rst](runs/release_1.6.rst) |
 | 1.7 | 241ba1e, with the layout of 734a1c4 | `signoff/qpx_engine_r17.toml` | `build/release_1.7/final/` | `make handoff-1.7` | [runs/release_1.7.rst](runs/release_1.7.rst) |
 | 1.8 | 34fc33c, with the layout of a924eb2 | `signoff/qpx_engine_r18.toml` | `build/release_1.8/final/` | `make handoff-1.8` | [runs/release_1.8.rst](runs/release_1.8.rst) |
+| 1.9 | ca82a8b, with the layout of 28d4ada | `signoff/qpx_engine_r19.toml` | `build/release_1.9/final/` | `make handoff-1.9` | [runs/release_1.9.rst](runs/release_1.9.rst) |
 
-Releases 1.0 to 1.7 stay buildable. Their RTL, testbench, constraints and
-flow scripts are frozen. `make signoff` from a clean checkout of 34fc33c
+Releases 1.0 to 1.8 stay buildable. Their RTL, testbench, constraints and
+flow scripts are frozen. `make signoff` from a clean checkout of ca82a8b
 with an empty build folder, an empty home folder and only `PATH` and
-`FLOW_HOME` set (run r68) rebuilt all nine layouts to the DEF and netlist
+`FLOW_HOME` set (run r74) rebuilt all ten layouts to the DEF and netlist
 checksums of their records (1.0: 3141589d and f3d4afa4; 1.1: 1a7c4e92 and
 7bf18445; 1.2: fca8a084 and 52e618e2; 1.3: 2bb63b78 and 623cfaa8; 1.4:
 6ad5b989 and c4849c36; 1.5: bd376a06 and 42ac4a32; 1.6: 377c20d9 and
-9914f236; 1.7: 2a46726d and ea75dac8; 1.8: 7ca1f4c3 and 4a2ffa9d), gave
-SIGNOFF PASS with `--release` on all nine configurations, the lock check
-included (29, 30, 30, 30, 30, 30, 30, 30 and 30 passed), passed every
-report and hand-off view, and exited with code 0 after 10,673 s (2 h 58
-min, from 02:04 to 05:02). It started two hours and twenty minutes into its
-working session, once release 1.8's layout and record were committed. The
-builds took 15 min, and the sign-off runs, the reports (4,055 s) and the
-hand-off views (619 s) then ran in three lanes side by side for 9,754 s,
-with CI beside them for the first 44 minutes. Its build folder held 49 GiB
-at the end. Each step's time is in runs/release_1.8.rst (run r68). The
-clean run of 3431d8b (run r58) had given the eight earlier releases the
-same checksums and verdicts in 10,260 s.
+9914f236; 1.7: 2a46726d and ea75dac8; 1.8: 7ca1f4c3 and 4a2ffa9d; 1.9:
+b7714148 and a67457c6), gave SIGNOFF PASS with `--release` on all ten
+configurations, the lock check included (29 passed for release 1.0 and 30
+for each of the others), passed every report and hand-off view, and exited
+with code 0 after 12,823 s (3 h 34 min, from 06:46 to 10:20). It started
+41 minutes into its working session, once release 1.9's layout and record
+were committed. The builds took 15 min, and the sign-off runs, the reports
+(5,597 s) and the hand-off views (743 s) then ran in three lanes side by
+side for 11,884 s, with CI beside them for the first 49 minutes and
+design-rule draws through most of them. Its build folder held 55 GiB at the
+end. Each step's time is in runs/release_1.9.rst (run r74). The clean run
+of 34fc33c (run r68) had given the nine earlier releases the same
+checksums and verdicts in 10,673 s.
 
 ## Using the repository
 
@@ -322,13 +370,15 @@ memory clock checks on the model and four bad models. For release 1.8 it
 runs sign-off of the patched RTL and testbench, every test of the patched
 testbench in the simulator, and the reset checks, which must fail on
 release 1.7's RTL, on each RTL patch alone and on seven bad copies, and
-pass on release 1.8's (`make reset-ports`). It ends with a line
-`N passed, N failed`. From a clean checkout of 34fc33c with an empty home
-folder and only `PATH` and `FLOW_HOME` set, `.ci/run` took 2,618 s, about
-44 minutes (25 passed, 0 failed), at a lower priority while the clean `make
-signoff` ran beside it (run r69); on 999be2c, with release 1.7's steps, it
-took 3,481 s (run r59). CI's build folder reaches about 10.3 GiB (runs r56
-and r59) and held 11 GiB at the end of run r69, and `.ci/run` first prints the
+pass on release 1.8's (`make reset-ports`). For release 1.9 it runs the
+same three steps, with the reset checks on release 1.4's RTL at 850 MHz
+(`make reset-ports-850`). It ends with a line `N passed, N failed`. From a
+clean checkout of ca82a8b with an empty home folder and only `PATH` and
+`FLOW_HOME` set, `.ci/run` took 2,941 s, about 49 minutes (28 passed, 0
+failed), at a lower priority while the clean `make signoff` ran beside it
+(run r75); on 34fc33c, with release 1.8's steps, it took 2,618 s (run r69).
+CI's build folder reaches about 10.3 GiB (runs r56 and r59) and held 11 GiB
+at the end of runs r69 and r75, and `.ci/run` first prints the
 free space of its disk against that need: the project's CI of 3431d8b
 stopped after 1,894 s on a full disk, filled by build folders that a
 working session had left on the machine (run r55).
@@ -355,11 +405,13 @@ working session had left on the machine (run r55).
 | `make handoff-1.7` | the views of release 1.7 under `build/handoff_1.7/`, checked against its layout, with its LEF's pin directions, layers, edges and order compared with release 1.6's |
 | `make release-1.8`, `make release-1.8-place`, `make release-1.8-equivalence`, `make release-1.8-rtl`, `make release-1.8-bench`, `make reset-ports`, `make scan-out-netlist`, `make release-1.8-reports` | release 1.8's layout to GDS with the spare stage under `build/release_1.8/`; its placement; the proofs of its netlists; sign-off of the patched RTL and testbench; every run of the patched testbench in the simulator; the reset checks on release 1.7's RTL, each RTL patch alone and bad copies; the `scan_out` check on the routed netlist and on a copy without one chain's gate; and the reports on it |
 | `make handoff-1.8` | the views of release 1.8 under `build/handoff_1.8/`, checked against its layout, with its LEF compared with release 1.7's |
-| `make handoff`, `make handoff-1.3`, `make handoff-1.2`, `make handoff-1.1`, `make handoff-1.0` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of release 1.4 under `build/handoff/` (its LEF compared with release 1.3's), of release 1.3 under `build/handoff_1.3/`, of release 1.2 under `build/handoff_1.2/`, of release 1.1 under `build/handoff_1.1/` or of release 1.0 under `build/handoff_1.0/`, each checked against its layout |
-| `make signoff` | releases 1.0 and 1.2 built side by side, then 1.1 on 1.0 and 1.3 on 1.2, then 1.4 on 1.3 beside 1.5, then 1.6, 1.7 and 1.8; then three lanes side by side: the sign-off command with `--release` on the nine configurations two at a time, each with the grade of its own flow, the reports and spare reports on the nine layouts, and the chain of hand-off views; every step's time in `build/reports/signoff_steps.txt` |
+| `make release-1.9`, `make release-1.9-place`, `make release-1.9-equivalence`, `make release-1.9-rtl`, `make release-1.9-bench`, `make reset-ports-850`, `make release-1.9-reports` | release 1.9's layout to GDS with the spare stage under `build/release_1.9/`; its placement; the proofs of its netlists; sign-off of the patched RTL and testbench; every run of the patched testbench in the simulator; the reset checks at 850 MHz on release 1.4's RTL, each RTL patch alone and bad copies; and the reports on it |
+| `make handoff-1.9` | the views of release 1.9 under `build/handoff_1.9/`, checked against its layout, with its LEF compared with release 1.4's from `make handoff` |
+| `make handoff`, `make handoff-1.3`, `make handoff-1.2`, `make handoff-1.1`, `make handoff-1.0` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of release 1.4, which keeps both reset defects, under `build/handoff/` (its LEF compared with release 1.3's), of release 1.3 under `build/handoff_1.3/`, of release 1.2 under `build/handoff_1.2/`, of release 1.1 under `build/handoff_1.1/` or of release 1.0 under `build/handoff_1.0/`, each checked against its layout |
+| `make signoff` | releases 1.0 and 1.2 built side by side, then 1.1 on 1.0 and 1.3 on 1.2, then 1.4 on 1.3 beside 1.5, then 1.6 beside 1.9, then 1.7 and 1.8; then three lanes side by side: the sign-off command with `--release` on the ten configurations two at a time, each with the grade of its own flow, the reports and spare reports on the ten layouts, and the chain of hand-off views; every step's time in `build/reports/signoff_steps.txt` |
 | `make drc-coverage`, `make drc-coverage-earlier-fails` | the windows that the sign-off design-rule draws listed in `DRC_COVERAGE_RUNS` have covered, after an earlier listing of the same die named by `DRC_COVERAGE_EARLIER`; and the refusal of three bad earlier listings |
 | `make model` | the protocol and pipeline model checks (outside CI; needs Debian's `rumur`) |
-| `make picture`, `make picture-1.2`, `make picture-1.3`, `make picture-1.4`, `make picture-1.5`, `make picture-1.6`, `make picture-1.7`, `make picture-1.8` | the layout pictures of release 1.0, of release 1.2, of release 1.3, of release 1.4 with the fix's corner, of release 1.5, of release 1.6, of release 1.7 and of release 1.8 (above), in `runs/` |
+| `make picture`, `make picture-1.2`, `make picture-1.3`, `make picture-1.4`, `make picture-1.5`, `make picture-1.6`, `make picture-1.7`, `make picture-1.8`, `make picture-1.9` | the layout pictures of release 1.0, of release 1.2, of release 1.3, of release 1.4 with the fix's corner, of release 1.5, of release 1.6, of release 1.7, of release 1.8 and of release 1.9 (above), in `runs/` |
 
 Needed tools: OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`,
 OpenROAD, Yosys, Verilator, KLayout, Python 3, GNU patch, the installed sign-off command
@@ -386,12 +438,13 @@ step. `build/` may be a link to a cache folder.
 | `landscape/` | release 1.7's output queue patch, its testbench patch with the memory clock checks, and the bad memory models |
 | `flow_1.7/`, `flow_1.8/` | the landscape floorplan and make rules of release 1.7, and release 1.8's make rules, which reuse them |
 | `reset_ports/` | release 1.8's RTL and testbench patches, the reset checks with their bad RTL copies, and the `scan_out` netlist check |
+| `flow_1.9/`, `reset_ports_850/` | release 1.9's make rules, which reuse release 1.2's flow and release 1.5's floorplan, and its input-ready patch and reset checks at 850 MHz |
 | `pair_word/` | release 1.6's memory patch, the testbench patch with the step look-ahead test, and the wrapper's word-map test |
 | `grade_1ghz/` | the RTL patches of the 1 GHz grade, each with the report that called for it |
 | `scripts/` | the grade generator, the flow checks, the report scripts, the ECOs' netlist and window comparisons, and the held-wire routing tools of a metal-only fix |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `eco/` | the function changes after release 1.0: release 1.1's and release 1.4's RTL and testbench patches, and release 1.1's script on the routed database |
-| `signoff/` | the sign-off configurations of the nine releases and of the rehearsal, the settings they share, the locked limits and the open items |
+| `signoff/` | the sign-off configurations of the ten releases and of the rehearsal, the settings they share, the locked limits and the open items |
 | `doc/` | specification, interface, integration notes, design review, model checking |
 | `runs/` | the run table, the run records, the sign-off figures and the layout pictures |
 
@@ -449,6 +502,14 @@ sign-off of release 1.8 reads the grade of its own flow
 (`QPX_GRADE=build/release_1.8/grade/qpx_engine.grade.tcl` for a run by
 hand).
 
+Release 1.9 changes the RTL only by release 1.8's register-port patch and
+the input-ready patch in `reset_ports_850`, on top of release 1.1's and
+1.4's patches, and its testbench by release 1.8's reset and `scan_out`
+checks. Its constraints and limits are release 1.4's, and its sign-off
+reads the shared grade under `build/grade/`, as release 1.4's does. No
+ECO or metal-change script was written for it, so none is kept outside the
+build.
+
 Open items and known limits:
 
 - Release 1.8's clock-spacing measure finds no trunk place beside the
@@ -475,7 +536,25 @@ Open items and known limits:
   load a payload that no valid entry holds, so no port shows them, and no
   test catches them (design review, L7).
 - Releases 1.0 to 1.7 keep the two reset defects of findings L1 and L2,
-  and their testbenches do not check `scan_out` (L3).
+  and their testbenches do not check `scan_out` (L3). `make handoff`
+  writes the views of release 1.4, which keeps them, and `make handoff-1.9`
+  those of release 1.9.
+- Release 1.9's setup margin at SS is +25.1 ps against release 1.4's +43.4
+  ps, on a path from a write-back MSN offset into the format stage that
+  the repairs do not touch, and it uses 1,728 hold buffers against 1,098,
+  within the budget of 2,169 (run r73, r72).
+- Release 1.9's layout has twenty-one design-rule draws, the default one
+  and seeds 1 to 20, all passing, which cover 326 of its 418 windows
+  ([runs/drc_coverage_1.9.txt](runs/drc_coverage_1.9.txt), runs r73 and
+  r76). Every draw still added a window (the last five added 1, 5, 5, 1 and
+  4), so the stopping rule is not reached (finding K4).
+- Release 1.9's reset checks have the limits of release 1.8's (L6): clean
+  samples only, the reset edge certain only at the three resets of
+  `core_reset_sweep`, and no test of its own for the `READBACK` load
+  during a register-port reset.
+- The sign-off configurations of releases 1.8 and 1.9 give the core
+  reset's crossing the reason "two-flop synchronizer", where these
+  releases have three flops (design review, L8).
 - Release 1.7's clock-spacing measure finds no trunk place beside the
   supply grid, but its cause, the router holding a tapered via of a rule
   net to the default spacing, was not removed: the layout simply has no
@@ -592,11 +671,13 @@ Open items and known limits:
   needs new base masks (finding X3).
 - Release 1.2's 70 payload clock gates are cells of the layout, not of the
   RTL, so the RTL testbench does not see them (finding U4). The equivalence
-  checks prove them as enables. Releases 1.3 and 1.4 keep them. Release 1.5
+  checks prove them as enables. Releases 1.3 and 1.4 keep them, and
+  release 1.9's layout has 98 of them from the same hook, for 1,120 flops
+  that its synthesis left on the free-running clock (run r72). Release 1.5
   has 80 payload gates in its RTL instead, which its testbench, coverage
   and mutants see.
-- Hold at FF has 8.7 ps of margin in release 1.4, and 10.4 ps in release
-  1.5.
+- Hold at FF has 8.7 ps of margin in release 1.4, and 10.4 ps in releases
+  1.5 and 1.9.
 - In the testbench of release 1.4, swapping the priority of set and clear
   of the new flag can never be seen, since the two decode different
   addresses. The check of a request seen only during the register-side
