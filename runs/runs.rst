@@ -720,3 +720,63 @@ stage.
      - 0
      - not run
      - release_1.8.rst
+   * - r71
+     - 614c99e
+     - ``make reset-ports-850``: 5 runs passed and 17 failed as expected; ``make reset-ports`` the same
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - release_1.9.rst
+   * - r72
+     - 28d4ada
+     - release 1.9 layout to GDS with spares, and its reports, all passing
+     - +19.5 (end-of-life report)
+     - 0
+     - +11.5 (FF, end-of-life report)
+     - 0
+     - not run
+     - not reported
+     - release_1.9.rst
+   * - r73
+     - record commit of release 1.9, layout of r72
+     - record run: SIGNOFF PASS, 29 passed
+     - +25.1
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0
+     - 11,483
+     - release_1.9.rst
+   * - r74
+     - ca82a8b, clean checkout
+     - ``make signoff``: ten releases to GDS, sign-off with --release, reports and hand-off views in lanes; exit 0 after 12,823 s
+     - +25.1
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0
+     - 11,483
+     - release_1.9.rst
+   * - r75
+     - ca82a8b, clean checkout
+     - CI (``.ci/run``), 2,941 s, 28 passed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - release_1.9.rst
+   * - r76
+     - record commit of release 1.9, layout of r72
+     - design-rule draws, seeds 1 to 20 of release 1.9, all passing; 326 of 418 windows
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - release_1.9.rst
