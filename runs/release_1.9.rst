@@ -192,6 +192,10 @@ abstract of ``make handoff-1.9`` equals release 1.4's byte for byte:
 
 The run is longer than release 1.8's clean run (10,673 s) by release 1.9's
 layout, reports and sign-off run and by the draws that ran beside it.
+Commit 333bb1c came after ca82a8b and widened the source stamps of
+releases 1.8 and 1.9 to every testbench file. ``make release-1.9`` then
+copied the source again and kept the layout at its checksums, and no clean
+``make signoff`` ran on that commit.
 
 Run r75: CI
 -----------
