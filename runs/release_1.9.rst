@@ -192,10 +192,13 @@ abstract of ``make handoff-1.9`` equals release 1.4's byte for byte:
 
 The run is longer than release 1.8's clean run (10,673 s) by release 1.9's
 layout, reports and sign-off run and by the draws that ran beside it.
-Commit 333bb1c came after ca82a8b and widened the source stamps of
-releases 1.8 and 1.9 to every testbench file. ``make release-1.9`` then
-copied the source again and kept the layout at its checksums, and no clean
-``make signoff`` ran on that commit.
+Two commits came after ca82a8b. 333bb1c widened the source stamps of
+releases 1.8 and 1.9 to every testbench file, and the next one wrote the
+``qpx_slice`` hunk headers of ``reset_ports_850/input_ready_reset.patch``
+again with ``diff -u``, since they were one line off. After each, ``make
+release-1.9`` copied the source again, the copy was byte-identical, and the
+layout kept its checksums. ``make reset-ports-850`` still gave 5 and 17. No
+clean ``make signoff`` ran on these commits.
 
 Run r75: CI
 -----------
